@@ -10,6 +10,8 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 YOSYS ?= yosys
 OPENROAD ?= openroad
 export PDK_ROOT ?= /opt/pdk
+# The flow's platform folder, whose cell timing views sign-off reads
+export FLOW_HOME ?= /opt/orfs/flow
 
 # RTL from design.json, else every file in rtl/
 DESIGN_JSON := $(wildcard design.json)
@@ -107,7 +109,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_2_scan.odb
 	$(PYTHON_KLAYOUT) scripts/layout_png.py $(BUILD)/4_place.def $(REPORTS)/4_place.png
 
 # Clock tree, gate balancing and repair at both corners
-$(BUILD)/cts.stamp: $(BUILD)/4_place.odb $(FLOW_COMMON) $(SDC) flow/flow_sdc.tcl flow/cts.tcl flow/stage_report.tcl \
+$(BUILD)/cts.stamp: $(BUILD)/4_place.odb $(FLOW_COMMON) $(SDC) flow/flow_sdc.tcl flow/cts.tcl flow/clock_repair.tcl flow/buffer_chains.tcl flow/modes.tcl flow/stage_report.tcl \
   scripts/clock_tree.tcl FORCE
 	$(STAMP) PDK=$(PDK_ROOT)
 
@@ -115,7 +117,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	$(RUN_OPENROAD) flow/cts.tcl $(call logged,5_cts)
 
 # Global route, repair in both modes, antennas and fill
-$(BUILD)/route.stamp: $(BUILD)/5_cts.odb $(FLOW_COMMON) $(SDC) flow/signoff_corners.tcl flow/modes.tcl flow/global_route.tcl \
+$(BUILD)/route.stamp: $(BUILD)/5_cts.odb $(FLOW_COMMON) $(SDC) flow/signoff_corners.tcl flow/modes.tcl flow/buffer_chains.tcl flow/global_route.tcl \
   flow/route.tcl flow/flow_sdc.tcl flow/stage_report.tcl scripts/clock_tree.tcl FORCE
 	$(STAMP) PDK=$(PDK_ROOT)
 
@@ -127,8 +129,8 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_grt.odb
 	$(RUN_OPENROAD) flow/route.tcl $(call logged,6_2_route)
 
 # Post-route repair on sign-off's parasitics, the final database, DEF and netlist, their reports and the picture
-$(BUILD)/eco.stamp: $(BUILD)/6_route.odb $(FLOW_COMMON) $(SDC) flow/signoff_corners.tcl flow/modes.tcl flow/extract.tcl \
-  flow/eco.tcl flow/eco_report.tcl flow/stage_report.tcl scripts/clock_tree.tcl FORCE
+$(BUILD)/eco.stamp: $(BUILD)/6_route.odb $(FLOW_COMMON) $(SDC) flow/signoff_corners.tcl flow/modes.tcl flow/buffer_chains.tcl flow/extract.tcl \
+  flow/eco.tcl flow/eco_report.tcl flow/clock_repair.tcl flow/stage_report.tcl scripts/clock_tree.tcl FORCE
 	$(STAMP) PDK=$(PDK_ROOT)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/eco.stamp
@@ -150,7 +152,7 @@ power-sources: $(BUILD)/final/$(TOP).odb
 	$(RUN_ODB_PYTHON) scripts/power_sources.py $< $(POWER_SOURCES) --pitch $(STRAP_PITCH_UM) $(call logged,power_sources)
 
 # Sign-off: the command, then the project's own checks, each run whatever the others gave
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_WORK := $(BUILD)/signoff
 SIGNOFF_CHECKS := signoff-command check-clock-tree check-scan check-reset check-floorplan check-cases
 .PHONY: $(SIGNOFF_CHECKS) check-cases
@@ -165,7 +167,7 @@ signoff: gds power-sources
 	@! grep -q "^FAIL" $(SIGNOFF_WORK)/summary.txt
 
 signoff-command:
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py --odb $(BUILD)/final/$(TOP).odb --parasitics $(SIGNOFF_OUT)/parasitics \

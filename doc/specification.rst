@@ -260,10 +260,15 @@ synthesized netlist by ``scripts/plan.py`` at every run until RTL freeze.
    * - Starting utilization
      - 51.9%
 
-The SRAMs form three lines with their pins facing a logic band. The north row holds three capture
+The SRAMs form three lines with their pins facing a logic band. The north row holds the four capture
 SRAMs from the west edge (R0, pins down). The middle spine holds the delay lines in back-to-back pairs
-(upper line MX, pins up, lower line R0, pins down), and at N = 3 the fourth capture SRAM takes the free
-upper spine position. The south row holds the sine, envelope and code tables (MX, pins up) from
+(upper line MX, pins up, lower line R0, pins down). At N = 3 the core is wide enough for four capture
+SRAMs in the north row, so DL0 and DL1 face the upper band and DL2 takes the east place of the lower
+line, under DL1; the west place of the lower line stays open between the bands. Only on a core too
+narrow for four capture SRAMs does the fourth take the free upper spine position, with DL1 below. The
+first routed layout (run 007) used that arrangement and showed its cost: channel 1's logic was placed in
+the upper band, and the nets from DL1's downward pins ran round the spine, up to 1.9 mm for a 0.3 mm
+span. The south row holds the sine, envelope and code tables (MX, pins up) from
 x = 400 um, which leaves the southwest corner to the clock, reset, scan and AHB pins. An east strip of
 200 um stays free of macros for the combiner and the DAC registers. Each macro has a 10 um halo.
 ``scripts/plan.py`` checks that rows, spine, strip and halos fit the core for the N in use, and stops at

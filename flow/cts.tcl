@@ -24,72 +24,15 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 detailed_placement
 global_connect
 
-# Time the built tree for the balancing below
+# Split clock nets over the kit's fanout limit
+# The builder's root buffer for hclk drove 16 loads (run 007), and sign-off holds clock nets to the limit too.
+source flow/clock_repair.tcl
+split_clock_fanout 8
+
+# Time the built tree and delay each gated branch to the mean arrival of the free registers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Return the register clock pins that a clock net reaches through buffers, inverters and clock gates
-proc registers_behind {net {through_gates 1}} {
-  set found {}
-  set pending $net
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      set master [get_lib_cells -of_objects $cell]
-      set gate [string match "*lgcp*" [get_property $cell ref_name]]
-      if {[get_property $master is_buffer] || [get_property $master is_inverter] || ($gate && $through_gates)} {
-        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } elseif {[get_property $load is_register_clock] && !$gate} {
-        lappend found $load
-      }
-    }
-  }
-  return $found
-}
-
-# Return the mean late clock arrival over some pins, which is the slow corner's
-proc mean_latency {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Delay each clock gate's branch to the mean arrival of the free registers
-# The builder balances a gated branch against the free tree only coarsely, and left the echo channels' registers
-# up to 0.5 ns early. Buffers ahead of each gate's clock pin shift its whole branch, SRAMs included. The tool's
-# insert_buffer crashes on a clock pin unless it is given a location.
-set gates [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *]
-set free [registers_behind [get_nets clk_smp] 0]
-set target [mean_latency $free]
-puts [format "cts: %d free clk_smp registers, mean arrival %.3f ns" [llength $free] $target]
-foreach gate $gates {
-  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
-  set behind [registers_behind [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
-  if {![llength $behind]} {
-    continue
-  }
-  set gate_inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $gate]]]
-  set location [list [ord::dbu_to_microns [lindex [$gate_inst getLocation] 0]] \
-    [ord::dbu_to_microns [lindex [$gate_inst getLocation] 1]]]
-  set step 0.1
-  set added 0
-  set mean [mean_latency $behind]
-  while {$target - $mean > $step / 2 && $added < 12} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location $location \
-      -buffer_name clock_delay -net_name clock_delay_net
-    estimate_parasitics -placement
-    set before $mean
-    set mean [mean_latency $behind]
-    set step [expr {max($mean - $before, 0.02)}]
-    incr added
-  }
-  puts [format "cts: %s: %d registers at %.3f ns after %d delay cells" [get_full_name $gate] [llength $behind] \
-    $mean $added]
-}
+delay_early_gates
 detailed_placement
 global_connect
 
@@ -101,6 +44,10 @@ estimate_parasitics -placement
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100
 repair_timing -hold -hold_margin [setting place hold_margin_ns]
+source flow/buffer_chains.tcl
+if {[remove_buffer_chains 4]} {
+  repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -50,6 +50,17 @@ read_mode func
 hold_summary $reports/7_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.txt
 
+# Mend the clock tree on the extracted parasitics before any data-path repair
+# Run 007's tree, balanced on placement estimates, reached the gated echo channels up to 0.6 ns after the free
+# registers, left clock pins with over 0.45 ns of slew at the typical corner behind long leaf wires, and kept a
+# root buffer with 16 loads. Each measurement is taken before any change.
+source flow/clock_repair.tcl
+set slow_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]
+set advanced [advance_late_gates]
+set slewed [buffer_clock_pins $slow_pins]
+set split [split_clock_fanout 8]
+puts "eco: $advanced delay cells removed, $slewed clock nets buffered at their pins, $split clock nets split"
+
 # Repair slew, capacitance and fanout, then setup, then hold in both modes
 # Setup repair removes and resizes buffers, which left new slew and capacitance misses, so the electrical repair
 # runs once more.

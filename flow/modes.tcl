@@ -1,5 +1,7 @@
 # Sign-off modes
 
+source flow/buffer_chains.tcl
+
 # Read one mode's constraints over those of the other
 # The shift constraints leave scan_en free, so the functional mode's case analysis on it is lifted first. Each file
 # redefines the clocks, uncertainties and port delays of the other, and both set the same exceptions.
@@ -14,10 +16,12 @@ proc read_mode {mode} {
 
 # Repair hold in both modes at every loaded corner, ending in the functional mode
 # The functional mode comes again last, because the shift mode's buffers lengthen its paths too.
+# Chains of hold buffers that the repair strings on one net are taken out after each round.
 proc repair_hold_modes {margin} {
   foreach mode {func shift func} {
     read_mode $mode
     repair_timing -hold -hold_margin $margin
+    remove_buffer_chains 4
   }
 }
 

@@ -116,6 +116,11 @@ def row_of(macros, x, gap, y, orient):
     return x - gap
 
 
+def four_banks_fit(banks, gap, halo, strip_west):
+    """Whether the north row holds all four capture banks west of the east strip."""
+    return sum(bank.width for bank in banks) + gap * (len(banks) - 1) + halo <= strip_west
+
+
 def place(roles, core_width, core_height, settings):
     """Macro positions in core coordinates, or PlanError where the plan does not fit."""
     plan = settings["floorplan"]
@@ -131,8 +136,16 @@ def place(roles, core_width, core_height, settings):
         north = banks
         spine_upper = delay[0:2]
         spine_lower = delay[2:4]
+    elif channels == 3 and four_banks_fit(banks, gap, halo, strip_west):
+        # The north row holds all four capture banks as at N = 4, DL0 and DL1 face the upper band, and DL2
+        # takes the east place of the lower spine, leaving the west place open between the bands. Channel 1's
+        # logic goes to the upper band with the combiner; with its delay line facing down, nets from the
+        # macro's pins ran round the spine (about 1.9 mm for a 0.3 mm span).
+        north = banks
+        spine_upper = delay[0:2]
+        spine_lower = delay[2:3]
     elif channels == 3:
-        # The fourth capture bank takes the spare spine place beside DL0
+        # On a narrower core the fourth capture bank takes the spare spine place beside DL0
         north = banks[0:3]
         spine_upper = [delay[0], banks[3]]
         spine_lower = delay[1:3]
@@ -150,7 +163,11 @@ def place(roles, core_width, core_height, settings):
     upper_east = row_of(spine_upper, plan["spine_x_um"], gap, middle, "MX")
     lower_height = max(macro.height for macro in spine_lower)
     lower_y = snap_down(middle - lower_height, ROW_HEIGHT)
-    lower_east = row_of(spine_lower, plan["spine_x_um"], gap, lower_y, "R0")
+    lower_x = plan["spine_x_um"]
+    if len(spine_lower) < len(spine_upper):
+        # A single lower line sits under the east member of the upper pair
+        lower_x = spine_upper[-1].x
+    lower_east = row_of(spine_lower, lower_x, gap, lower_y, "R0")
 
     # South row against the south edge, pins up
     south = [roles["sine"], roles["envelope"], roles["code"]]

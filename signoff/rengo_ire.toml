@@ -2,10 +2,14 @@ include = ["signoff/rengo_ire.limits.toml", "signoff/rengo_ire_power.toml"]
 design = "design.json"
 patience = 4
 
+# The build folder; make passes its own with -D build=...
+[vars]
+build = "build/rengo_ire"
+
 [files]
-synth = "build/rengo_ire/1_synth/rengo_ire.v"
-odb = "build/rengo_ire/final/rengo_ire.odb"
-gds = "build/rengo_ire/final/rengo_ire.gds"
+synth = "$build/1_synth/rengo_ire.v"
+odb = "$build/final/rengo_ire.odb"
+gds = "$build/final/rengo_ire.gds"
 
 [[mode]]
 name = "func"
