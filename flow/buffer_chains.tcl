@@ -1,12 +1,14 @@
 # Removal of buffer chains left by timing repair
 
-# Remove every chain of at least min_length repair buffers in series, each driving only the next, whose last
-# buffer's output misses setup
-# Hold repair strung 40 single buffers on one counter path in the clock-tree stage (-0.94 ns setup there). Chains
-# that cost no setup, such as the delay that an SRAM's address needs for hold, are kept. Chains are found on the
+# Remove every chain of at least min_length repair buffers packed in series, each driving only the next, that
+# no hold check needs
+# Setup repair strung 40 single buffers, packed side by side, on one NCO counter path in the clock-tree stage: its
+# own estimate met setup, and the legalized layout missed by 0.94 ns. A chain is taken out when its buffers stand
+# on average closer than max_hop_um apart, which no repeater chain on a long wire does, and the hold slack at its
+# end is over min_hold_ns, so that delay chains that hold needs (an SRAM's address) stay. Chains are found on the
 # database; only buffers whose names the repair gives (rebuffer, hold) are taken, never the clock tree's, and the
 # argument to remove_buffers is never empty, since an empty one strips every buffer.
-proc remove_buffer_chains {min_length} {
+proc remove_buffer_chains {min_length {max_hop_um 25.0} {min_hold_ns 0.5}} {
   set block [ord::get_db_block]
   set next [dict create]
   set has_previous [dict create]
@@ -44,8 +46,21 @@ proc remove_buffer_chains {min_length} {
       set name [dict get $next $name]
       lappend chain $name
     }
-    set last [get_pins -quiet [string map {\\ ""} [lindex $chain end]]/X]
-    if {[llength $chain] >= $min_length && [llength $last] && [get_property $last slack_max] < 0.0} {
+    if {[llength $chain] < $min_length} {
+      continue
+    }
+    set hops 0.0
+    set previous [$block findInst [lindex $chain 0]]
+    foreach name [lrange $chain 1 end] {
+      set inst [$block findInst $name]
+      lassign [$previous getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set hops [expr {$hops + [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+      set previous $inst
+    }
+    set hop [expr {$hops / ([llength $chain] - 1)}]
+    set last [get_pins -quiet [lindex $chain end]/X]
+    if {$hop < $max_hop_um && [llength $last] && [get_property $last slack_min] > $min_hold_ns} {
       lappend removed {*}$chain
       incr chains
     }
@@ -53,6 +68,6 @@ proc remove_buffer_chains {min_length} {
   if {[llength $removed]} {
     remove_buffers {*}$removed
   }
-  puts "buffer_chains: $chains chains of $min_length or more repair buffers that miss setup, [llength $removed] buffers removed"
+  puts "buffer_chains: $chains packed chains of $min_length or more repair buffers that hold does not need, [llength $removed] buffers removed"
   return [llength $removed]
 }
