@@ -97,7 +97,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 
 # Placement, scan stitching and repair at both corners
 $(BUILD)/place.stamp: $(BUILD)/3_pdn.odb $(FLOW_COMMON) $(SDC) flow/flow_sdc.tcl flow/global_place.tcl \
-  flow/place.tcl flow/report.tcl scripts/stitch_scan.py scripts/tracing.py scripts/layout_png.py FORCE
+  flow/place.tcl flow/buffer_chains.tcl flow/report.tcl scripts/stitch_scan.py scripts/tracing.py scripts/layout_png.py FORCE
 	$(STAMP) PDK=$(PDK_ROOT)
 
 $(BUILD)/4_2_scan.odb: $(BUILD)/place.stamp
@@ -153,6 +153,8 @@ power-sources: $(BUILD)/final/$(TOP).odb
 
 # Sign-off: the command, then the project's own checks, each run whatever the others gave
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+# Extra arguments to the command, such as --record after a change that moves the figures
+SIGNOFF_ARGS ?=
 SIGNOFF_WORK := $(BUILD)/signoff
 SIGNOFF_CHECKS := signoff-command check-clock-tree check-scan check-reset check-floorplan check-cases
 .PHONY: $(SIGNOFF_CHECKS) check-cases
@@ -167,7 +169,7 @@ signoff: gds power-sources
 	@! grep -q "^FAIL" $(SIGNOFF_WORK)/summary.txt
 
 signoff-command:
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
 
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py --odb $(BUILD)/final/$(TOP).odb --parasitics $(SIGNOFF_OUT)/parasitics \

@@ -72,7 +72,8 @@ the plan.
      - high
      - The outline derivation checks the rows, spine, strip and halos for the chosen N. At N = 3 the
        derived core (2,186 um wide) holds all four capture SRAMs in the north row, and DL2 sits under
-       DL1; the fourth capture SRAM moves into the spine only on a narrower core.
+       DL1, with a placement keep-out in the empty place under DL0; the fourth capture SRAM moves into
+       the spine only on a narrower core.
      - flow: floorplan stage and ``make check-floorplan``
    * - 9
      - SRAM read at the slow corner: 5.26 to 5.57 ns clock to output with derate leaves 0.9 to 1.0 ns.

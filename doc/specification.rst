@@ -264,7 +264,9 @@ The SRAMs form three lines with their pins facing a logic band. The north row ho
 SRAMs from the west edge (R0, pins down). The middle spine holds the delay lines in back-to-back pairs
 (upper line MX, pins up, lower line R0, pins down). At N = 3 the core is wide enough for four capture
 SRAMs in the north row, so DL0 and DL1 face the upper band and DL2 takes the east place of the lower
-line, under DL1; the west place of the lower line stays open between the bands. Only on a core too
+line, under DL1. The west place of the lower line, under DL0, holds no SRAM and is a placement keep-out:
+left open, it drew part of channel 0 away from the rest of the channel across DL0 (run 009), and the wires
+between the two parts ran round the spine. It stays free for wires. Only on a core too
 narrow for four capture SRAMs does the fourth take the free upper spine position, with DL1 below. The
 first routed layout (run 007) used that arrangement and showed its cost: channel 1's logic was placed in
 the upper band, and the nets from DL1's downward pins ran round the spine, up to 1.9 mm for a 0.3 mm

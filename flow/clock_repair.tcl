@@ -62,25 +62,6 @@ proc gate_registers {gate} {
   return [registers_behind [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
 }
 
-# Return the chain of delay buffers in front of a gate's clock pin, the gate's side first
-proc gate_delay_chain {gate} {
-  set chain {}
-  set pin [get_pins -of_objects $gate -filter "name == CLK"]
-  while 1 {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {![llength $driver]} {
-      break
-    }
-    set cell [get_cells -of_objects $driver]
-    if {![string match "clock_delay*" [get_full_name $cell]]} {
-      break
-    }
-    lappend chain $cell
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
-  }
-  return $chain
-}
-
 # Add delay buffers ahead of each gate whose registers arrive early, re-estimating on placement after each
 # The builder balances a gated branch against the free tree only coarsely, and left the echo channels' registers
 # up to 0.5 ns early. Buffers ahead of each gate's clock pin shift its whole branch, SRAMs included. The tool's
@@ -111,42 +92,6 @@ proc delay_early_gates {} {
     puts [format "clock_repair: %s: %d registers at %.3f ns after %d delay cells" [get_full_name $gate] \
       [llength $behind] $mean $added]
   }
-}
-
-# Take delay buffers out ahead of each gate whose registers arrive late, on the parasitics loaded now
-# Used on the routed layout: each buffer's own delay is read before any change, and buffers are removed from the
-# gate's side while the branch stays later than the free registers by more than half the next one's delay. No
-# re-estimate runs, so that extracted parasitics stay in place.
-proc advance_late_gates {} {
-  set free [registers_behind [get_nets clk_smp] 0]
-  set target [mean_latency $free]
-  puts [format "clock_repair: %d free clk_smp registers, mean arrival %.3f ns" [llength $free] $target]
-  set removed {}
-  foreach gate [clock_gates] {
-    set behind [gate_registers $gate]
-    if {![llength $behind]} {
-      continue
-    }
-    set late [expr {[mean_latency $behind] - $target}]
-    set taken 0
-    foreach buffer [gate_delay_chain $gate] {
-      set in [get_pins -of_objects $buffer -filter "direction == input"]
-      set out [get_pins -of_objects $buffer -filter "direction == output"]
-      set delay [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
-      if {$late < $delay / 2} {
-        break
-      }
-      lappend removed [get_full_name $buffer]
-      set late [expr {$late - $delay}]
-      incr taken
-    }
-    puts [format "clock_repair: %s: %d registers, %.3f ns late after removing %d delay cells (estimated)" \
-      [get_full_name $gate] [llength $behind] $late $taken]
-  }
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
-  }
-  return [llength $removed]
 }
 
 # Split every clock net whose driver has more loads than the fanout limit

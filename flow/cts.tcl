@@ -41,10 +41,11 @@ set ::clock_tree_built 1
 source flow/flow_sdc.tcl
 estimate_parasitics -placement
 
-# Repair setup, then hold, at both corners
+# Repair setup, then hold, at both corners, with the port buffers held
+source flow/buffer_chains.tcl
+protect_port_buffers
 repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100
 repair_timing -hold -hold_margin [setting place hold_margin_ns]
-source flow/buffer_chains.tcl
 if {[remove_buffer_chains 4]} {
   repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100
 }

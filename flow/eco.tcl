@@ -51,21 +51,24 @@ hold_summary $reports/7_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.txt
 
 # Mend the clock tree on the extracted parasitics before any data-path repair
-# Run 007's tree, balanced on placement estimates, reached the gated echo channels up to 0.6 ns after the free
-# registers, left clock pins with over 0.45 ns of slew at the typical corner behind long leaf wires, and kept a
-# root buffer with 16 loads. Each measurement is taken before any change.
+# Run 007's tree left clock pins with over 0.45 ns of slew at the typical corner behind long leaf wires, and kept
+# a root buffer with 16 loads. The slew is measured before any change. Delay cells ahead of the gates stay as the
+# clock-tree stage set them: taking them out here by their extracted delay (run 009) moved the gated branches by
+# more than the estimate, once the trunk was routed again.
 source flow/clock_repair.tcl
+protect_port_buffers
 set slow_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]
-set advanced [advance_late_gates]
 set slewed [buffer_clock_pins $slow_pins]
 set split [split_clock_fanout 8]
-puts "eco: $advanced delay cells removed, $slewed clock nets buffered at their pins, $split clock nets split"
+puts "eco: $slewed clock nets buffered at their pins, $split clock nets split"
 
 # Repair slew, capacitance and fanout, then setup, then hold in both modes
 # Setup repair removes and resizes buffers, which left new slew and capacitance misses, so the electrical repair
-# runs once more.
+# runs once more. Setup repair inserts no buffers here: it places them on the straight line between pins, and
+# nets across the spine are then routed round it (run 009: setup from -1.45 to -2.95 ns after such buffers);
+# sizing the drivers of the long routed nets needs no new wire.
 repair_design
-repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100
+repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffering
 repair_design
 repair_hold_modes [setting eco hold_margin_ns]
 

@@ -9,8 +9,15 @@ source flow/rc.tcl
 source flow/flow_sdc.tcl
 set_routing_layers -signal [setting routing min_layer]-[setting routing max_layer]
 
-# Buffer the scan enable and repair slew, capacitance and fanout
+# Buffer every port, then the scan enable, and repair slew, capacitance and fanout
+# Sign-off wants a buffer between each digital port and the logic. Run 009 had none on 11 AHB inputs once
+# repair had removed the hold delay cells that stood there, so each port gets its own buffer, held against
+# later repair; a x4 buffer is used, since held buffers are not resized. The clock ports' buffers come from
+# the clock tree.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+source flow/buffer_chains.tcl
+protect_port_buffers
 repair_design
 detailed_placement
 global_connect

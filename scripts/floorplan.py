@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import plan  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
+import odb  # noqa: E402
 
 OUTLINE_FILE = "flow/outline.toml"
 
@@ -77,7 +78,7 @@ def main():
 
     # Check the plan against this core before changing anything
     try:
-        placed, bands = plan.place(roles, core_width, core_height, settings)
+        placed, bands, keepouts = plan.place(roles, core_width, core_height, settings)
     except plan.PlanError as error:
         sys.exit(f"floorplan: ERROR {error}")
 
@@ -101,6 +102,13 @@ def main():
     halo = settings["floorplan"]["halo_um"]
     design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 
+    # Keep cells out of spine places that hold no SRAM
+    for box in keepouts:
+        corners = [round((core[index % 2] + value) * dbu) for index, value in enumerate(box)]
+        odb.dbBlockage_create(block, *corners)
+        print(f"floorplan: placement keep-out ({corners[0] / dbu:.2f}, {corners[1] / dbu:.2f})"
+              f" to ({corners[2] / dbu:.2f}, {corners[3] / dbu:.2f})")
+
     summary = {
         "echo_channels": channels,
         "die_um": list(die),
@@ -112,6 +120,7 @@ def main():
         "core_area_um2": round(core_width * core_height, 1),
         "utilization": round(utilization, 4),
         "bands_um": {name: round(value, 2) for name, value in bands.items()},
+        "keepouts_um": [[round(core[index % 2] + value, 3) for index, value in enumerate(box)] for box in keepouts],
         "macros": {m.name: {"orient": m.orient, "x_um": round(core[0] + m.x, 3), "y_um": round(core[1] + m.y, 3)}
                    for m in placed},
     }

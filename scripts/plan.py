@@ -122,7 +122,8 @@ def four_banks_fit(banks, gap, halo, strip_west):
 
 
 def place(roles, core_width, core_height, settings):
-    """Macro positions in core coordinates, or PlanError where the plan does not fit."""
+    """Macro positions, band heights and placement keep-outs in core coordinates, or PlanError where the plan
+    does not fit."""
     plan = settings["floorplan"]
     halo = plan["halo_um"]
     gap = 2 * halo
@@ -169,6 +170,18 @@ def place(roles, core_width, core_height, settings):
         lower_x = spine_upper[-1].x
     lower_east = row_of(spine_lower, lower_x, gap, lower_y, "R0")
 
+    # Keep cells out of a spine place that holds no SRAM
+    # With the lower place under DL0 left open, the placer put part of channel 0 there, under DL0 and across it
+    # from the rest of the channel; nets and the gated clock tree between the two parts ran round the spine (a
+    # 1.2 mm net on a 3.5 ns path, and the channel's clock 1 ns late at its far leaves). The place stays free for
+    # wires.
+    keepouts = []
+    for upper in spine_upper:
+        partners = [lower for lower in spine_lower
+                    if lower.x < upper.x + upper.width and upper.x < lower.x + lower.width]
+        if not partners:
+            keepouts.append((upper.x - halo, lower_y - halo, upper.x + upper.width + halo, middle))
+
     # South row against the south edge, pins up
     south = [roles["sine"], roles["envelope"], roles["code"]]
     south_east = row_of(south, plan["south_row_x_um"], gap, 0.0, "MX")
@@ -188,4 +201,5 @@ def place(roles, core_width, core_height, settings):
         raise PlanError(f"ECHO_CHANNELS = {channels} does not fit a {core_width:.1f} x {core_height:.1f} um core: "
                         + "; ".join(problems))
 
-    return north + spine_upper + spine_lower + south, {"upper_band_um": upper_band, "lower_band_um": lower_band}
+    return north + spine_upper + spine_lower + south, {"upper_band_um": upper_band, "lower_band_um": lower_band}, \
+        keepouts
