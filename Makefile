@@ -97,7 +97,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 
 # Placement, scan stitching and repair at both corners
 $(BUILD)/place.stamp: $(BUILD)/3_pdn.odb $(FLOW_COMMON) $(SDC) flow/flow_sdc.tcl flow/global_place.tcl \
-  flow/place.tcl flow/buffer_chains.tcl flow/report.tcl scripts/stitch_scan.py scripts/tracing.py scripts/layout_png.py FORCE
+  flow/place.tcl flow/report.tcl scripts/stitch_scan.py scripts/tracing.py scripts/layout_png.py FORCE
 	$(STAMP) PDK=$(PDK_ROOT)
 
 $(BUILD)/4_2_scan.odb: $(BUILD)/place.stamp

@@ -1,4 +1,4 @@
-# Buffers that timing repair must take out or leave alone
+# Removal of buffer chains left by timing repair
 
 # Remove every chain of at least min_length repair buffers packed in series, each driving only the next, that
 # no hold check needs
@@ -70,26 +70,4 @@ proc remove_buffer_chains {min_length {max_hop_um 25.0} {min_hold_ns 0.5}} {
   }
   puts "buffer_chains: $chains packed chains of $min_length or more repair buffers that hold does not need, [llength $removed] buffers removed"
   return [llength $removed]
-}
-
-# Hold every buffer that meets a port, so that repair keeps them
-# Sign-off wants a buffer between each digital port and the logic; after the post-route repair of run 009, 11 AHB
-# inputs met logic directly, since timing repair removes buffers that it finds useless.
-proc protect_port_buffers {} {
-  set held 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        incr held
-      }
-    }
-  }
-  puts "buffer_chains: $held port buffers held against repair"
-  return $held
 }

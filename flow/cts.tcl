@@ -41,13 +41,12 @@ set ::clock_tree_built 1
 source flow/flow_sdc.tcl
 estimate_parasitics -placement
 
-# Repair setup, then hold, at both corners, with the port buffers held
+# Repair setup, then hold, at both corners
 source flow/buffer_chains.tcl
-protect_port_buffers
-repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100
+repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin [setting place hold_margin_ns]
 if {[remove_buffer_chains 4]} {
-  repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100
+  repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 }
 detailed_placement
 global_connect

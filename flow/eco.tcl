@@ -56,7 +56,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # clock-tree stage set them: taking them out here by their extracted delay (run 009) moved the gated branches by
 # more than the estimate, once the trunk was routed again.
 source flow/clock_repair.tcl
-protect_port_buffers
 set slow_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]
 set slewed [buffer_clock_pins $slow_pins]
 set split [split_clock_fanout 8]
@@ -68,7 +67,7 @@ puts "eco: $slewed clock nets buffered at their pins, $split clock nets split"
 # nets across the spine are then routed round it (run 009: setup from -1.45 to -2.95 ns after such buffers);
 # sizing the drivers of the long routed nets needs no new wire.
 repair_design
-repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_design
 repair_hold_modes [setting eco hold_margin_ns]
 
