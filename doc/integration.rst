@@ -60,7 +60,9 @@ Clocks and resets
 -----------------
 
 Both clocks enter at the southwest corner, from the chip's clock block, and are asynchronous to each
-other. The block's own tree adds at most 3.0 ns of insertion delay in each domain at the slow corner.
+other. The block's own tree is to add at most 3.0 ns of insertion delay in each domain at the slow
+corner; the layout of run 010 does not meet that yet for ``clk_smp`` (see the README), while ``hclk``
+takes about 0.5 ns.
 Port budgets count from the mean clock arrival at the registers, so the top should balance its clock
 to the block's pin with that insertion in mind. ``hresetn`` must be released in step with ``hclk``, as
 AHB-Lite requires; it is timed as an AHB input at 4.5 ns. ``rst_smp_n`` may come from any source.

@@ -242,21 +242,21 @@ Floorplan
 The block is flat, with ``ECHO_CHANNELS`` = 3. On the same RTL, synthesis gave 53,626 logic cells at
 N = 3, 60,825 at N = 4 and 68,075 at N = 5, so N = 3 comes nearest the planned 32,000 (run 003). Utilization is the standard-cell area
 after scan plus the macro area, over the core area, and starts at 52%. The outline is derived from the
-synthesized netlist by ``scripts/plan.py`` at every run until RTL freeze.
+synthesized netlist by ``scripts/plan.py``; since RTL freeze it is fixed in ``flow/outline.toml``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value (run 004)
+     - Value (fixed at RTL freeze, run 010)
    * - Standard-cell area after scan
-     - 0.930 mm2
+     - 0.939 mm2
    * - Macro area, 10 SRAMs
      - 0.614 mm2
    * - Core
-     - 2,180.2 x 1,364.6 um
+     - 2,186.4 x 1,368.4 um
    * - Die
-     - 2,228.2 x 1,394.8 um (1.6:1)
+     - 2,234.4 x 1,398.6 um (1.6:1), 3,125,032 um2
    * - Starting utilization
      - 51.9%
 
