@@ -16,3 +16,5 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    005_clock_tree_buffer_distance, cts, 0.027, 0.0, 3.193, 0.0, 0.017, , , 
    007_routed_and_signoff, route, -2.197, -41.7, 2.849, 0.0, -0.499, 0, 0, 1.087
    008_post_route_repair, eco, -1.130, , , , -0.168, , , 
+   009_four_bank_north_row, signoff, -2.952, -156.1, , , -0.291, 0, 0, 1.133
+   010_keepout_and_release_flow, signoff, -1.028, -19.4, 3.030, 0.0, 0.005, 0, 0, 1.081

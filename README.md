@@ -8,45 +8,57 @@ copies, and the sum leaves on a 32-bit DAC bus at one complex sample per cycle. 
 registers and tables over AHB-Lite. The specification is in `doc/` (start with
 `doc/specification.rst` and `doc/interface.rst`).
 
-![Routed layout, run 007](runs/images/routed.png)
+![Routed layout, run 010](runs/images/routed.png)
 
 ## Status
 
-The block is **not signed off**. The whole `signoff` run on the routed layout of run 007 gave SIGNOFF
-FAIL: 26 checks pass (bench, gatesim, coverage, mutants, equiv, rtl, crossings, structure, placement,
-macros, grid, routing, antenna, power, IR drop, DRC, LVS, sdc, constrained, exceptions, goals and
-others) and four fail: slack, clocks, electrical and record. Each miss stands in `signoff/pending`
-with its figure. RTL freeze is not declared. Revision B is not started.
+The block is **not signed off**. Run 010 is `make signoff` from a clean checkout of commit dfb87f9, the
+whole flow to GDS followed by the whole `signoff run` (with `--record`) and the project's own checks. Its
+verdict is SIGNOFF FAIL (exit 1). Every failing item stands in `signoff/pending` with its figure and cause. Revision B
+is not started.
 
-Figures are from run 007, made on the RTL of commit a86b3c1 and the flow of commit 946f7b3; the bench
-figures come from the same run. A post-route repair stage (`make eco`) came later; its first trial on
-the run 007 database (run 008) took setup from -2.20 to -1.13 ns and shift-mode hold misses from 635
-to 25 endpoints, but was not yet followed by a whole sign-off run.
+**RTL freeze** is declared at commit dfb87f9: the RTL is that of commit a86b3c1, unchanged since, and the
+outline is fixed in `flow/outline.toml` (die 2,234.4 x 1,398.6 um, 3,125,032 um2). RTL changes from here
+need a reason from a report, a review or a failing test.
+
+Figures are from run 010 (commit dfb87f9, RTL of a86b3c1) unless the table says otherwise; the bench
+figures come from the same run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_smp setup, slow corner, routed | WNS >= 0 | -2.197 ns, 122 endpoints (open) | 007 |
-| hclk setup, slow corner, routed | WNS >= 0 | +2.85 ns | 007 |
-| Hold, func, fast corner | >= 0 | -0.070 ns, 5 endpoints (open) | 007 |
-| Hold, shift, fast corner | >= 0 | -0.499 ns, 635 endpoints (open) | 007 |
-| Clock insertion delay, clk_smp | <= 3.0 ns | 3.201 ns (open, `make check-clock-tree`) | 007 |
-| Clock skew, clk_smp | <= 0.6 ns | 0.800 ns (open) | 007 |
-| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.49 ns, 0.04 ns | 007 |
-| Clock-pin slew, typical | <= 150 ps | 462.5 ps on 6 pins (open) | 007 |
-| Static IR drop per rail | <= 3% | 0.22% | 007 |
-| DRC, LVS, antennas, router | clean | clean | 007 |
-| Throughput at the ports | 1 sample per cycle | 1.0000 | 007, bench `test=workload` |
-| Loop latency | <= 26 cycles | 24 cycles | 007, bench `test=workload` |
-| Starting utilization | 52% | 52.0% | 007 |
-| Outline | 1.6:1 | 2,234.4 x 1,398.6 um | 007 |
+| clk_smp setup, slow corner, routed | WNS >= 0 | -1.028 ns, 38 endpoints (open) | 010 |
+| hclk setup, slow corner, routed | WNS >= 0 | +3.030 ns (flow extraction, sign-off reports the worst clock only) | 010 |
+| Hold, func and shift, fast corner | >= 0 | func +0.005 ns, shift +0.005 ns | 010 |
+| Clock insertion delay, clk_smp | <= 3.0 ns | 2.977 ns (met, `make check-clock-tree`) | 010 |
+| Clock skew, clk_smp | <= 0.6 ns | 0.643 ns (open, `make check-clock-tree`) | 010 |
+| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.483 ns, 0.010 ns | 010 |
+| Clock-pin slew, typical | <= 150 ps | 72.0 ps | 010 |
+| Static IR drop per rail | <= 3% | 0.17% (1.8 mV) | 010 |
+| DRC, LVS, antennas, router | clean | DRC 0, LVS clean, router 0; antennas: 1 net over (open) | 010 |
+| Throughput at the ports | 1 sample per cycle | 1.0000 | 010, bench `test=workload` |
+| Loop latency | <= 26 cycles | 24 cycles | 010, bench `test=workload` |
+| Starting utilization | 52% | 51.9% | 010 (outline fixed at RTL freeze) |
+| Outline | 1.6:1 | 2,234.4 x 1,398.6 um (1.598:1) | 010 |
 | Logic cells (plan about 32,000) | nearest of N = 3 to 6 | 53,626 at N = 3 | 003 |
-| Power, workload | | 75.1 mW | 007 |
+| Power, workload | | 74.1 mW | 010 |
+| `make signoff` from a clean checkout | | 1:56:32 at 8 threads | 010 |
 
-Known weaknesses: the bridge's returned view of `hresetn` (design review row 12) rests on the design,
-since RTL simulation cannot show the synchronizer race it prevents. The locked limits time `hresetn`
-at 2.5 ns while the statement of work makes it an AHB input at 4.5 ns, which the constraints apply
-(listed in `signoff/pending`). The block is flat, so flat timing across a hierarchy does not apply.
-The project's scan shift and four-state reset checks were not rerun on this layout.
+What is closed: function (bench, gate-level simulation, coverage, mutants, equivalence), crossings, the
+layout checks (placement, routing, DRC, LVS, power grid, IR drop), constraints, port skew, clock-pin
+slew and the fanout of the clock tree, hold in both modes at every corner, clk_smp insertion delay (2.977
+ns, target 3.0), the floorplan, scan and reset checks, and the figures' record (`runs/signoff.csv`). What is
+open: setup at the slow corner, one antenna on an SRAM clock net, slew and capacitance on 18 and 30 pins, the clk_smp skew target, and the items in `signoff/pending`.
+
+Known weaknesses: nets that cross the SRAM spine are routed round its ends, and neither placement nor the
+global-route estimate sees that; the setup misses all lie on such nets. The post-route repair stage
+(`flow/eco.tcl`) routes the clock trunk again, since the router breaks trunk wires that it did not route
+itself, and that moves the clocks after its own repair: in run 010 the flow's clk_smp skew went from 0.624
+to 0.675 ns across that stage, while setup stayed at -1.03 ns and hold was mended. The post-route antenna
+miss (ratio 721 on a capture-SRAM clock net at Metal3) was not seen by the flow's own check. The bridge's returned view of
+`hresetn` (design review row 12) rests on the design, since RTL simulation cannot show the synchronizer race
+it prevents. The locked limits time `hresetn` at 2.5 ns while the statement of work makes it an AHB input at
+4.5 ns, which the constraints apply (listed in `signoff/pending`). The block is flat, so flat timing across a
+hierarchy does not apply.
 
 ## Tools
 
@@ -60,7 +72,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks (1:56:32 at 8 threads in run 010); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `bash tests/run_bench.sh` | The eleven bench runs in Verilator, for quick use |
 | `python3 model/gen_cases.py` | Regenerates the bench's vectors in `tests/cases/` from the reference model |
 
