@@ -107,5 +107,5 @@ the plan.
      - ``hresetn`` is timed at the 2.5 ns input delay of "all other ports" although it is an AHB input
        at 4.5 ns, so a late release at 4.5 ns misses setup while reports are clean.
      - medium
-     - The functional constraints time ``hresetn`` with the AHB inputs at 4.5 ns.
-     - sign-off timing, mode ``func``
+     - The functional constraints and the sign-off limits time ``hresetn`` with the AHB inputs at 4.5 ns.
+     - sign-off timing, mode ``func``; sign-off item ``lock``

@@ -56,16 +56,16 @@ output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# AHB-Lite
+# AHB-Lite, with hresetn, which is released in step with hclk
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hrdata", "hreadyout", "hresp"]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hresetn", "hrdata", "hreadyout", "hresp"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Clocks, resets and scan ports in functional mode
+# Clocks, the sample reset and scan ports in functional mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -92,3 +92,9 @@ min = 1.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 26
+
+# Outline fixed at RTL freeze, 2,234.4 x 1,398.6 um at 52% starting utilization and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 3125031
+max = 3125033

@@ -56,8 +56,8 @@ itself, and that moves the clocks after its own repair: in run 010 the flow's cl
 to 0.675 ns across that stage, while setup stayed at -1.03 ns and hold was mended. The post-route antenna
 miss (ratio 721 on a capture-SRAM clock net at Metal3) was not seen by the flow's own check. The bridge's returned view of
 `hresetn` (design review row 12) rests on the design, since RTL simulation cannot show the synchronizer race
-it prevents. The locked limits time `hresetn` at 2.5 ns while the statement of work makes it an AHB input at
-4.5 ns, which the constraints apply (listed in `signoff/pending`). The block is flat, so flat timing across a
+it prevents. The locked limits now time `hresetn` with the AHB-Lite inputs at 4.5 ns, as the constraints
+do, and hold the fixed outline as a goal on the die area. The block is flat, so flat timing across a
 hierarchy does not apply.
 
 ## Tools
