@@ -117,7 +117,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	$(RUN_OPENROAD) flow/cts.tcl $(call logged,5_cts)
 
 # Global route, repair in both modes, antennas and fill
-$(BUILD)/route.stamp: $(BUILD)/5_cts.odb $(FLOW_COMMON) $(SDC) flow/signoff_corners.tcl flow/modes.tcl flow/buffer_chains.tcl flow/global_route.tcl \
+$(BUILD)/route.stamp: $(BUILD)/5_cts.odb $(FLOW_COMMON) $(SDC) flow/signoff_corners.tcl flow/modes.tcl flow/buffer_chains.tcl flow/clock_repair.tcl flow/global_route.tcl \
   flow/route.tcl flow/flow_sdc.tcl flow/stage_report.tcl scripts/clock_tree.tcl FORCE
 	$(STAMP) PDK=$(PDK_ROOT)
 
@@ -212,6 +212,10 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_scan.odb
 	$(RUN_OPENROAD) tests/cases/pin_wrong_edge.tcl > $(LOGS)/case_pin.log 2>&1
 	$(CHECK_FLOORPLAN) $(BUILD)/cases/pin_wrong_edge.odb >> $(LOGS)/case_pin.log 2>&1; test $$? -eq 1
 	grep "FAIL pin dac_iq\[0\]: east edge" $(LOGS)/case_pin.log
+	@echo "check-floorplan: a delay line that faces the estimator band must fail"
+	$(RUN_OPENROAD) tests/cases/macro_against_rule.tcl > $(LOGS)/case_macro.log 2>&1
+	$(CHECK_FLOORPLAN) $(BUILD)/cases/macro_against_rule.odb >> $(LOGS)/case_macro.log 2>&1; test $$? -eq 1
+	grep "FAIL macro g_echo.2..u_echo.u_delay_line.u_macro: pins face the main band" $(LOGS)/case_macro.log
 
 # CI: the flow through global placement and scan stitching, held to its constraints, macros and supplies
 ci-place: $(BUILD)/4_2_scan.odb check-floorplan

@@ -260,21 +260,56 @@ synthesized netlist by ``scripts/plan.py``; since RTL freeze it is fixed in ``fl
    * - Starting utilization
      - 51.9%
 
-The SRAMs form three lines with their pins facing a logic band. The north row holds the four capture
-SRAMs from the west edge (R0, pins down). The middle spine holds the delay lines in back-to-back pairs
-(upper line MX, pins up, lower line R0, pins down). At N = 3 the core is wide enough for four capture
-SRAMs in the north row, so DL0 and DL1 face the upper band and DL2 takes the east place of the lower
-line, under DL1. The west place of the lower line, under DL0, holds no SRAM and is a placement keep-out:
-left open, it drew part of channel 0 away from the rest of the channel across DL0 (run 009), and the wires
-between the two parts ran round the spine. It stays free for wires. Only on a core too
-narrow for four capture SRAMs does the fourth take the free upper spine position, with DL1 below. The
-first routed layout (run 007) used that arrangement and showed its cost: channel 1's logic was placed in
-the upper band, and the nets from DL1's downward pins ran round the spine, up to 1.9 mm for a 0.3 mm
-span. The south row holds the sine, envelope and code tables (MX, pins up) from
-x = 400 um, which leaves the southwest corner to the clock, reset, scan and AHB pins. An east strip of
-200 um stays free of macros for the combiner and the DAC registers. Each macro has a 10 um halo.
-``scripts/plan.py`` checks that rows, spine, strip and halos fit the core for the N in use, and stops at
-N = 5 or 6, which need a new floorplan.
+The macro placement follows the data flow. Every per-sample path runs from the sample input through the
+estimator and the tracking loop to the NCO, then through the tables to the aggressor sample, into each
+channel's delay line, and on to the combiner and the DAC registers. The delay lines and the tables therefore
+all face one band, the main band, which holds the aggressor synthesizer, the three echo channels, the
+combiner, the register file and the tracking loop. The capture SRAMs face a second band, the estimator band,
+which holds the estimator, the input stage and the AHB bridge. The two bands meet only at the west end of
+the middle row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - SRAMs, west to east
+     - Orientation
+     - Place (core coordinates)
+   * - North, against the north edge
+     - envelope table, DL0, DL1
+     - R0, pins down into the main band
+     - x = 0 to 1,682.5 um
+   * - Middle
+     - sine table, code table, DL2
+     - MX, pins up into the main band, top edges in line
+     - x = 609.6 um to the east edge, y = 415.8 to 552.8 um
+   * - South, against the south edge
+     - capture banks 0 to 3
+     - MX, pins up into the estimator band
+     - x = 459.8 um to the east edge
+
+The estimator band is 277 um high and the main band 656 um. The split follows the logic area of a placed
+netlist at N = 3: the estimator, input stage and bridge hold about 31% of the standard-cell area, the
+rest about 69%. Each macro has a 10 um halo. The southwest corner (400 um of the south row) is left to the
+clock, reset and AHB pins. The north edge east of x = 1,780 um (die coordinates) holds no macro and no pin
+in revision A, and is the reserve for revision B's DAC pins. The combiner and the DAC registers sit at the
+east end of the main band, near both the east-edge pins of revision A and that reserve.
+
+The macros block Metal1 to Metal4, and only Metal5, which is horizontal, passes over them. Nets between the
+two bands therefore run through the opening west of the middle row. On the netlist of the first full pass,
+about 1,260 nets join the estimator band's units to those of the main band, and about 25 of them are
+per-sample (estimator to tracking loop); the rest are register reads, estimator results and host access.
+The vertical layers give 2.08 tracks per um (Metal2 and Metal4 at 0.48 um pitch), and 1.2 per um after the
+global router's reservations of 65% on Metal2 and 15% on Metal4. The opening is at least 500 um wide
+(1,200 tracks, about one for each crossing net); it is 599.6 um in this plan. No per-sample path between
+two units of the main band crosses a macro line.
+
+``scripts/plan.py`` places the rows for N = 3 and stops for other channel counts, which need a new
+floorplan. The floorplan check holds the placed design to these rules: capture banks in the south row with
+pins up, every delay line and table facing the main band, nothing inside it, the west opening, the north
+reserve and the southwest corner. The first full pass used a spine of delay lines at mid-height, which the
+data flow crossed on every sample (aggressor south of it, channels 0 and 1 north), and its routed setup
+misses all lay on nets routed round the spine (run 010).
 
 Power grid
 ----------
@@ -291,9 +326,12 @@ Clock structure
 
 Both clocks enter at the southwest corner. The target is an insertion delay of 3.0 ns or less and a
 skew of 0.6 ns or less per domain at the slow corner. The farthest ``clk_smp`` sinks lie about 3.2 mm
-of wire from the entry, so the tree is a trunk on Metal4 and Metal5 with a non-default rule towards the
-die center, then a balanced tree with leaf clusters of at most 8 (the kit's fanout limit). Each channel's
-clock gate sits at its channel's tap, and the gate cell drives a buffer. ``hclk`` stays in the
+of wire from the entry, so the tree is a trunk on Metal4 and Metal5 towards the die center, then a balanced
+tree with leaf clusters of at most 8 (the kit's fanout limit). Each channel's
+clock gate sits at its channel's tap, and the gate cell drives a buffer. Clock nets take no non-default
+rule, because the detailed router breaks the wires of such nets that it did not route in the same session
+(run 008). Clock-pin slew is repaired at global route, and the post-route stage leaves every clock wire as
+routed, so the tree that the checks read is the tree that was built. ``hclk`` stays in the
 southwest. Registers on port paths must lie within 300 ps of the mean arrival, so the input registers
 near the entry are balanced to the tree.
 

@@ -15,10 +15,12 @@ from openroad import Design, Tech  # noqa: E402
 UTILIZATION = 0.52
 ASPECT = 1.6
 TOLERANCE = 0.01
-EAST_STRIP_UM = 200.0
 SOUTHWEST_FREE_UM = 300.0
 CORNER_UM = 100.0
 NORTH_FREE_X_UM = 1780.0
+CORE_X_UM = 24.0
+# Vertical tracks that the crossing nets need in the west opening, from the specification's floorplan section
+WEST_OPENING_UM = 500.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = {index: "clk_smp" for index in range(7)} | {7: "hclk"}
 SYNC_FIRST_STAGE = re.compile(r"sync_q\\?\[0\\?\](\\?\[\d+\\?\])?$")
@@ -63,7 +65,9 @@ def check_settings(check, settings):
     check.expect(floorplan["utilization"] == UTILIZATION, "settings: floorplan.utilization",
                  f"{floorplan['utilization']}, target {UTILIZATION}")
     check.expect(floorplan["aspect"] == ASPECT, "settings: floorplan.aspect", f"{floorplan['aspect']}, target {ASPECT}")
-    check.expect(floorplan["east_strip_um"] >= EAST_STRIP_UM, "settings: floorplan.east_strip_um")
+    check.expect(floorplan["west_opening_um"] >= WEST_OPENING_UM, "settings: floorplan.west_opening_um",
+                 f"{floorplan['west_opening_um']}, at least {WEST_OPENING_UM}")
+    check.expect(floorplan["north_reserve_x_um"] + CORE_X_UM <= NORTH_FREE_X_UM, "settings: floorplan.north_reserve_x_um")
     check.expect(floorplan["halo_um"] > 0, "settings: floorplan.halo_um")
     for key in ("horizontal_layer", "vertical_layer"):
         layer = settings["pins"][key]
@@ -117,23 +121,12 @@ def check_macros(check, block, dbu, settings, legal):
         check.expect((box.xMin() - core.xMin()) % site == 0 and (box.yMin() - core.yMin()) % row == 0,
                      f"macro {name}: site and row grid")
 
-        # Pins face the logic band: north row down, south row up, spine pairs away from each other
-        orient = inst.getOrient()
-        middle = (core.yMin() + core.yMax()) / 2
-        if plan.CAPTURE.search(name) and box.yMin() > middle + (core.yMax() - middle) / 2:
-            wanted = "R0"
-        elif any(pattern.search(name) for pattern in plan.TABLES.values()):
-            wanted = "MX"
-        else:
-            wanted = "MX" if (box.yMin() + box.yMax()) / 2 >= middle else "R0"
-        check.expect(orient == wanted, f"macro {name}: orientation", f"{orient}, expected {wanted}")
-
-        # Keep the east strip and the southwest corner free
-        check.expect(box.xMax() + halo <= core.xMax() - EAST_STRIP_UM * dbu, f"macro {name}: east strip free",
-                     f"ends {(core.xMax() - box.xMax()) / dbu:.1f} um from the core's east edge")
+        # Keep the southwest corner free
         check.expect(not (box.xMin() < core.xMin() + SOUTHWEST_FREE_UM * dbu
                           and box.yMin() < core.yMin() + SOUTHWEST_FREE_UM * dbu),
                      f"macro {name}: southwest corner free")
+
+    check_macro_rows(check, block, dbu, settings, boxes, core, halo)
 
     # No overlap between macros
     names = sorted(boxes)
@@ -158,6 +151,57 @@ def check_macros(check, block, dbu, settings, legal):
         bad_cells = sum(inside_halo(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in boxes_of_cells)
         check.expect(bad_cells == 0, "halos: cells", f"{bad_cells} cells inside a macro halo")
     print(f"check_floorplan: {len(macros)} macros, {len(rows)} rows, {len(cells)} placed cells")
+
+
+def check_macro_rows(check, block, dbu, settings, boxes, core, halo):
+    """Capture banks face the estimator band from the south edge, and every delay line and table faces the one
+    main band, so that no per-sample path crosses a macro line."""
+    floorplan = settings["floorplan"]
+    orients = {inst.getName(): inst.getOrient() for inst in block.getInsts() if inst.getMaster().isBlock()}
+    per_sample = [name for name in boxes
+                  if plan.DELAY_LINE.search(name) or any(pattern.search(name) for pattern in plan.TABLES.values())]
+    capture = [name for name in boxes if plan.CAPTURE.search(name)]
+
+    # Capture banks along the south edge, pins up
+    for name in capture:
+        check.expect(orients[name] == "MX" and boxes[name].yMin() == core.yMin(),
+                     f"macro {name}: capture bank in the south row, pins up",
+                     f"{orients[name]} at y = {(boxes[name].yMin() - core.yMin()) / dbu:.1f} um from the core's edge")
+
+    # Delay lines and tables face the main band, from below (pins up) or above (pins down)
+    below = [name for name in per_sample if orients[name] == "MX"]
+    above = [name for name in per_sample if orients[name] == "R0"]
+    for name in per_sample:
+        check.expect(orients[name] in ("MX", "R0"), f"macro {name}: orientation", orients[name])
+    if not check.expect(below and above, "macro rows: delay lines and tables on both sides of the main band"):
+        return
+    band_low = max(boxes[name].yMax() for name in below)
+    band_high = min(boxes[name].yMin() for name in above)
+    least = (2 * halo + floorplan["band_min_um"] * dbu)
+    for name in per_sample:
+        box = boxes[name]
+        if name in below:
+            facing = box.yMax() + least <= band_high
+        else:
+            facing = box.yMin() >= band_low + least
+        check.expect(facing, f"macro {name}: pins face the main band",
+                     f"{orients[name]} at ({box.xMin() / dbu:.1f}, {box.yMin() / dbu:.1f}), with pins-up rows "
+                     f"up to {band_low / dbu:.1f} um and pins-down rows from {band_high / dbu:.1f} um")
+    for name, box in boxes.items():
+        inside = min(box.yMax(), band_high) > max(box.yMin(), band_low)
+        check.expect(not inside, f"macro {name}: outside the main band")
+    for name in capture:
+        check.expect(boxes[name].yMax() < band_low, f"macro {name}: below the main band")
+
+    # The middle row leaves the west opening, the north row the reserve for revision B's pins
+    middle_west = min(boxes[name].xMin() for name in below)
+    opening = (middle_west - core.xMin() - halo) / dbu
+    check.expect(opening >= floorplan["west_opening_um"], "macro rows: west opening",
+                 f"{opening:.1f} um, at least {floorplan['west_opening_um']}")
+    reserve = core.xMin() + floorplan["north_reserve_x_um"] * dbu
+    for name in above:
+        check.expect(boxes[name].xMax() + halo <= reserve, f"macro {name}: north reserve free",
+                     f"ends at x = {boxes[name].xMax() / dbu:.1f} um")
 
 
 def check_pins(check, block, dbu):

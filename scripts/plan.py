@@ -116,9 +116,16 @@ def row_of(macros, x, gap, y, orient):
     return x - gap
 
 
-def four_banks_fit(banks, gap, halo, strip_west):
-    """Whether the north row holds all four capture banks west of the east strip."""
-    return sum(bank.width for bank in banks) + gap * (len(banks) - 1) + halo <= strip_west
+def row_to(macros, east, gap, orient, pin_edge_y=None, base_y=None):
+    """Place macros east to west so that the last one ends at or just inside east, each on the site and row grid.
+    With pin_edge_y the macros' top edges line up there, with base_y their bottom edges."""
+    x = east
+    for macro in reversed(macros):
+        x = snap_down(x - macro.width, SITE_WIDTH)
+        y = base_y if base_y is not None else snap_down(pin_edge_y - macro.height, ROW_HEIGHT)
+        macro.place(x, y, orient)
+        x -= gap
+    return x + gap
 
 
 def place(roles, core_width, core_height, settings):
@@ -127,79 +134,56 @@ def place(roles, core_width, core_height, settings):
     plan = settings["floorplan"]
     halo = plan["halo_um"]
     gap = 2 * halo
-    strip_west = core_width - plan["east_strip_um"]
     banks = [roles["capture"][index] for index in sorted(roles["capture"])]
     delay = [roles["delay"][index] for index in sorted(roles["delay"])]
     channels = len(delay)
-
-    # Split the SRAMs over the north row and the spine
-    if channels == 4:
-        north = banks
-        spine_upper = delay[0:2]
-        spine_lower = delay[2:4]
-    elif channels == 3 and four_banks_fit(banks, gap, halo, strip_west):
-        # The north row holds all four capture banks as at N = 4, DL0 and DL1 face the upper band, and DL2
-        # takes the east place of the lower spine, leaving the west place open between the bands. Channel 1's
-        # logic goes to the upper band with the combiner; with its delay line facing down, nets from the
-        # macro's pins ran round the spine (about 1.9 mm for a 0.3 mm span).
-        north = banks
-        spine_upper = delay[0:2]
-        spine_lower = delay[2:3]
-    elif channels == 3:
-        # On a narrower core the fourth capture bank takes the spare spine place beside DL0
-        north = banks[0:3]
-        spine_upper = [delay[0], banks[3]]
-        spine_lower = delay[1:3]
-    else:
+    if channels != 3:
         raise PlanError(
-            f"ECHO_CHANNELS = {channels}: the spine holds three or four delay lines, "
+            f"ECHO_CHANNELS = {channels}: the macro rows hold exactly three delay lines, "
             "so the floorplan must be redone for this channel count")
 
-    # North row against the north edge, pins down
-    north_y = snap_down(core_height - north[0].height, ROW_HEIGHT)
-    north_east = row_of(north, 0.0, gap, north_y, "R0")
+    # Capture banks along the south edge, pins up, flush with the east edge
+    # The southwest corner stays free for the clock, reset and AHB pins.
+    south = banks
+    south_west = row_to(south, core_width, gap, "MX", base_y=0.0)
+    estimator_band_low = max(bank.height for bank in south) + halo
 
-    # Spine at mid-height, back to back, upper pair pins up and lower pair pins down
-    middle = snap_down(core_height / 2, ROW_HEIGHT)
-    upper_east = row_of(spine_upper, plan["spine_x_um"], gap, middle, "MX")
-    lower_height = max(macro.height for macro in spine_lower)
-    lower_y = snap_down(middle - lower_height, ROW_HEIGHT)
-    lower_x = plan["spine_x_um"]
-    if len(spine_lower) < len(spine_upper):
-        # A single lower line sits under the east member of the upper pair
-        lower_x = spine_upper[-1].x
-    lower_east = row_of(spine_lower, lower_x, gap, lower_y, "R0")
+    # Tables and the last delay line in the middle row, pins up, flush with the east edge
+    # The row's west end is the only way between the two bands, so it is left open for the tracking loop,
+    # the register file's crossings and the clock trunk.
+    middle = [roles["sine"], roles["code"], delay[2]]
+    middle_base = snap_down(estimator_band_low + plan["estimator_band_um"] + halo, ROW_HEIGHT)
+    middle_top = middle_base + max(macro.height for macro in middle)
+    middle_west = row_to(middle, core_width, gap, "MX", pin_edge_y=middle_top)
+    for macro in middle:
+        if macro.y < middle_base:
+            raise PlanError(f"{macro.name} drops below the middle row's base")
+    middle_base = min(macro.y for macro in middle)
 
-    # Keep cells out of a spine place that holds no SRAM
-    # With the lower place under DL0 left open, the placer put part of channel 0 there, under DL0 and across it
-    # from the rest of the channel; nets and the gated clock tree between the two parts ran round the spine (a
-    # 1.2 mm net on a 3.5 ns path, and the channel's clock 1 ns late at its far leaves). The place stays free for
-    # wires.
-    keepouts = []
-    for upper in spine_upper:
-        partners = [lower for lower in spine_lower
-                    if lower.x < upper.x + upper.width and upper.x < lower.x + lower.width]
-        if not partners:
-            keepouts.append((upper.x - halo, lower_y - halo, upper.x + upper.width + halo, middle))
+    # Envelope table and the first two delay lines along the north edge, pins down, from the west edge
+    north = [roles["envelope"], delay[0], delay[1]]
+    north_east = row_of(north, 0.0, gap, 0.0, "R0")
+    for macro in north:
+        macro.y = snap_down(core_height - macro.height, ROW_HEIGHT)
 
-    # South row against the south edge, pins up
-    south = [roles["sine"], roles["envelope"], roles["code"]]
-    south_east = row_of(south, plan["south_row_x_um"], gap, 0.0, "MX")
-
-    # Check that the rows, spine, strip and halos fit the core
+    # Check that the rows, opening, reserve and bands fit the core
     problems = []
-    for label, east in (("north row", north_east), ("upper spine", upper_east),
-                        ("lower spine", lower_east), ("south row", south_east)):
-        if east + halo > strip_west:
-            problems.append(f"{label} ends at x = {east:.1f} um, into the east strip west of {strip_west:.1f} um")
-    upper_band = north_y - (middle + max(m.height for m in spine_upper)) - 2 * halo
-    lower_band = lower_y - max(m.height for m in south) - 2 * halo
-    for label, band in (("upper band", upper_band), ("lower band", lower_band)):
+    if south_west < plan["southwest_free_um"]:
+        problems.append(f"south row starts at x = {south_west:.1f} um, inside the southwest corner")
+    if middle_west - halo < plan["west_opening_um"]:
+        problems.append(f"middle row starts at x = {middle_west:.1f} um, narrowing the west opening below "
+                        f"{plan['west_opening_um']} um")
+    if north_east + halo > plan["north_reserve_x_um"]:
+        problems.append(f"north row ends at x = {north_east:.1f} um, into the reserve east of "
+                        f"{plan['north_reserve_x_um']} um")
+    estimator_band = middle_base - halo - estimator_band_low
+    main_band = min(macro.y for macro in north) - halo - (middle_top + halo)
+    for label, band in (("estimator band", estimator_band), ("main band", main_band)):
         if band < plan["band_min_um"]:
             problems.append(f"{label} is {band:.1f} um high, less than {plan['band_min_um']} um")
     if problems:
         raise PlanError(f"ECHO_CHANNELS = {channels} does not fit a {core_width:.1f} x {core_height:.1f} um core: "
                         + "; ".join(problems))
 
-    return north + spine_upper + spine_lower + south, {"upper_band_um": upper_band, "lower_band_um": lower_band}, \
-        keepouts
+    return north + middle + south, {"estimator_band_um": estimator_band, "main_band_um": main_band,
+                                    "west_opening_um": middle_west - halo}, []
