@@ -52,22 +52,6 @@ detailed_placement
 global_connect
 check_placement -verbose
 
-# Give the trunk double width and spacing
-# Every clock net longer than 200 um outside the leaves is part of the trunk or its first branches.
-create_ndr -name clock_trunk -width "*2" -spacing "*2"
-set trunk 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 200.0} {
-    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-    incr trunk
-  }
-}
-puts "cts: $trunk trunk nets with double width and spacing"
-
 # Reports
 estimate_parasitics -placement
 stage_report 5_cts

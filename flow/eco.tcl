@@ -50,16 +50,21 @@ read_mode func
 hold_summary $reports/7_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.txt
 
-# Mend the clock tree on the extracted parasitics before any data-path repair
-# Run 007's tree left clock pins with over 0.45 ns of slew at the typical corner behind long leaf wires, and kept
-# a root buffer with 16 loads. The slew is measured before any change. Delay cells ahead of the gates stay as the
-# clock-tree stage set them: taking them out here by their extracted delay (run 009) moved the gated branches by
-# more than the estimate, once the trunk was routed again.
-source flow/clock_repair.tcl
-set slow_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]
-set slewed [buffer_clock_pins $slow_pins]
-set split [split_clock_fanout 8]
-puts "eco: $slewed clock nets buffered at their pins, $split clock nets split"
+# Record every clock net's wire length and entry count, which this stage must leave as routed
+# The tree that the checks read is the one built and routed in the earlier stages, so no clock net is
+# buffered, split or rerouted here.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire length] [$wire count]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set clock_wire_before([$net getName]) [wire_shapes $net]
+  }
+}
 
 # Repair slew, capacitance and fanout, then setup, then hold in both modes
 # Setup repair removes and resizes buffers, which left new slew and capacitance misses, so the electrical repair
@@ -88,9 +93,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Remove the wires of nets whose pins changed or moved, and of the clock trunk
-# The router breaks the wires of nets with a non-default rule that it did not route itself, which left 117 of the
-# 173 trunk nets open, so the trunk is routed afresh too.
+# Remove the wires of nets whose pins changed or moved
+# Clock nets keep their wires. No clock net has a non-default rule, since the router breaks the wires of such
+# nets that it did not route itself (run 008: 117 of 173 trunk nets left open).
 set changed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -99,8 +104,12 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set moved [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    set moved 1
+  if {[$net getSigType] eq "CLOCK"} {
+    if {$moved} {
+      puts "eco: ERROR clock net $name changed its pins"
+      exit 1
+    }
+    continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -137,6 +146,22 @@ while {[check_antennas -report_file $reports/7_antenna.txt] > 0 && $round < 3} {
   detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
   incr round
 }
+
+# Count the clock nets whose wires the router changed
+set clock_rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[info exists clock_wire_before($name)] && $clock_wire_before($name) ne [wire_shapes $net]} {
+    lappend clock_rerouted $name
+  }
+}
+set handle [open $reports/7_clock_wires.txt w]
+puts $handle "clock nets: [array size clock_wire_before], wires changed by the router: [llength $clock_rerouted]"
+foreach name $clock_rerouted {
+  puts $handle "  $name"
+}
+close $handle
+puts "eco: [llength $clock_rerouted] of [array size clock_wire_before] clock nets have changed wires"
 
 # Fill the rows again and connect the supplies of every new cell
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
