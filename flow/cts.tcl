@@ -58,5 +58,6 @@ stage_report 5_cts
 source scripts/clock_tree.tcl
 set handle [open $build/reports/5_cts_clock_tree.txt w]
 puts $handle [write_clock_tree $build/reports/5_cts_clock_sinks.txt late]
+write_clock_extremes $build/reports/5_cts_clock_extremes.txt
 close $handle
 write_db $build/5_cts.odb

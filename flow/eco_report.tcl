@@ -20,5 +20,6 @@ stage_report 7_final
 source scripts/clock_tree.tcl
 set handle [open $reports/7_final_clock_tree.txt w]
 puts $handle [write_clock_tree $reports/7_final_clock_sinks.txt late]
+write_clock_extremes $reports/7_final_clock_extremes.txt
 close $handle
 tee -file $reports/7_final_wire.txt {report_wire_length -net * -summary}

@@ -42,5 +42,6 @@ stage_report 6_route
 source scripts/clock_tree.tcl
 set handle [open $reports/6_route_clock_tree.txt w]
 puts $handle [write_clock_tree $reports/6_route_clock_sinks.txt late]
+write_clock_extremes $reports/6_route_clock_extremes.txt
 close $handle
 tee -file $reports/6_route_wire.txt {report_wire_length -net * -summary}

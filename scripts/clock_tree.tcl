@@ -73,3 +73,60 @@ proc write_clock_tree {path {basis midpoint}} {
   puts [join $summary \n]
   return [join $summary \n]
 }
+
+# Write the five earliest and five latest register sinks of each clock, with their places and the cells from
+# the clock port to them, so that the spread can be traced to its branch
+proc write_clock_extremes {path {count 5}} {
+  set handle [open $path w]
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match "*slgcp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      lappend sinks [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set total [llength $sinks]
+    if {$total == 0} {
+      continue
+    }
+    set picked [concat [lrange $sinks 0 [expr {$count - 1}]] [lrange $sinks end-[expr {$count - 1}] end]]
+    puts $handle "clock [get_name $clock]: $total register sinks, five earliest then five latest (late arrival, ns)"
+    foreach entry $picked {
+      lassign $entry arrival pin
+      set cell [get_cells -of_objects $pin]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+      set place [format "(%.1f, %.1f)" [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
+        [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+      puts $handle [format "  %.3f  %s at %s" $arrival [get_full_name $pin] $place]
+      puts $handle "         [join [clock_path $pin] { < }]"
+    }
+  }
+  close $handle
+}
+
+# Return the cells that drive a clock pin, from the pin back to the clock port, each as name:master@x,y
+proc clock_path {pin} {
+  set path {}
+  set block [ord::get_db_block]
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      lappend path [get_full_name [get_ports -quiet -of_objects $net]]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    lappend path [format "%s:%s@%.0f,%.0f" [get_full_name $cell] [get_property $cell ref_name] \
+      [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+    if {$inputs eq ""} {
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    }
+    set net [get_nets -of_objects [lindex $inputs 0]]
+  }
+  return $path
+}
