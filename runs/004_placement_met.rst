@@ -4,7 +4,7 @@
 ``make place THREADS=8`` at ``ECHO_CHANNELS`` = 3 with the synthesis of run 003. Three rounds, each
 from synthesis, with the fixes that the worst paths of the round before called for.
 
-Round 1 (build ``lead-a``): clk_smp WNS -0.690 ns, TNS -1.76 ns at the slow corner. Only five
+Round 1 (build ``place-first``): clk_smp WNS -0.690 ns, TNS -1.76 ns at the slow corner. Only five
 endpoints missed. The register file's read mux ran from registers spread over the die, where each
 setting sits near its user, into one response register (6.93 ns of arrival, three weak gates driving
 long wires); and the loop's gains came straight from the register file into the loop's multipliers.
@@ -14,7 +14,7 @@ Fix: the read mux is registered in two halves at the edge at which it was sample
 answer comes one cycle later; the loop copies its gains into local registers; the delay line's write
 enable comes from a local register.
 
-Round 2 (``lead-b``): WNS -0.119 ns, TNS -1.26 ns. The RTL then took two functional fixes from the
+Round 2 (build ``place-registered-readmux``): WNS -0.119 ns, TNS -1.26 ns. The RTL then took two functional fixes from the
 bench (the quadrant and code negations in turn; the bridge answer on a reset), and the next full run
 gave -0.847 ns, from ``u_regs.ch_delay_a`` to ``g_echo[0].u_echo.fill_q``::
 

@@ -10,8 +10,8 @@ the skew target but not the insertion target (``reports/5_cts_clock_tree.txt``):
 
 The builder put 13 to 14 buffers on each path from the southwest entry, because a buffer every 100 um
 along up to 3.2 mm of trunk and branches is more than the wide Metal4 and Metal5 trunk needs. Two trial
-trees on the same database, with only the buffer distance changed (builds ``lead-cts200`` and
-``lead-cts250``, 4 threads):
+trees on the same database, with only the buffer distance changed (builds ``cts-distance-200`` and
+``cts-distance-250``, 4 threads):
 
 ============================== ========== ========== ==========
 Figure, slow corner            100 um     200 um     250 um
