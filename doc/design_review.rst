@@ -109,3 +109,62 @@ the plan.
      - medium
      - The functional constraints and the sign-off limits time ``hresetn`` with the AHB inputs at 4.5 ns.
      - sign-off timing, mode ``func``; sign-off item ``lock``
+
+The floorplan was redone after the first full pass (specification, section Floorplan) and reviewed again
+before its first routed run, with only the requirements, the specification and the new floorplan in hand.
+Rows 14 to 19 are the faults that this reading showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - ``clk_smp`` enters at the southwest corner and the middle row blocks every vertical layer east of
+       the west opening. A tree balanced from the die centre reaches the east end of the estimator band
+       only by coming back through the opening, 4.4 mm of wire against the 3.2 mm that the clock
+       section assumed; the northeast rows are 3.56 mm away at best.
+     - high
+     - The builder inserts no delay buffers of its own. The timer balances the free register tree, each
+       gated branch and each SRAM clock pin after the tree is built, and the specification's clock
+       section takes 3.56 mm as the farthest sink. The insertion delay and skew are judged per stage.
+     - flow: ``5_cts_clock_tree.txt`` and ``*_clock_extremes.txt``; ``make check-clock-tree``
+   * - 15
+     - The opening's track count was wrong (2.08 tracks per um is one layer). Corrected, the 599.6 um
+       opening gives 1,499 vertical tracks after the router's reservations for about 1,300 crossing
+       nets, before any wiring of the cells placed in it.
+     - high
+     - The arithmetic is corrected in the specification. The global route of this floorplan shows no
+       overflow on any layer. Should the routed layout detour nets in the opening, a placement blockage
+       over it is the next step.
+     - flow: ``6_grt_overflow.txt`` and the routed setup paths, run 011
+   * - 16
+     - The SRAM read leaves about 0.95 ns at the slow corner. A shared multiplexer ahead of the first
+       register for the four capture banks, which span 1.7 mm, would not fit.
+     - medium
+     - None needed in the RTL: each SRAM wrapper registers its read data beside the macro
+       (``u_ram.rdata``) before any multiplexer. Each SRAM clock pin is set to the earliest register
+       arrival, which gives the read path the tree's spread as margin.
+     - flow: ``*_sram_read.txt``; sign-off timing
+   * - 17
+     - The sample input pins were centred at mid-height, in the span of the main band and 230 um above
+       the estimator band that holds the input stage, adding 26 nets to the opening. Revision B freezes
+       the pins.
+     - low
+     - The pins are centred at a fifth of the west edge, beside the estimator band.
+     - ``make check-floorplan``
+   * - 18
+     - The specification gave the middle row's top edges in line and the estimator band at 280 um, while
+       the row grid builds a 3.07 um step and a 277.0 um band.
+     - low
+     - The specification gives the built figures.
+     - ``reports/floorplan.json``
+   * - 19
+     - The 3% IR-drop limit was not shared between the block and the top, whose drops add.
+     - low
+     - The block takes 1.5% (16 mV) per rail, the top the rest (specification, Power grid).
+     - sign-off item ``ir`` (block drop 0.17% in run 010)

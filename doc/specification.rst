@@ -281,14 +281,15 @@ the middle row.
      - x = 0 to 1,682.5 um
    * - Middle
      - sine table, code table, DL2
-     - MX, pins up into the main band, top edges in line
-     - x = 609.6 um to the east edge, y = 415.8 to 552.8 um
+     - MX, pins up into the main band, pin edges within one row of each other
+     - x = 609.6 um to the east edge, base y = 415.8 um (DL2) and 430.9 um (tables)
    * - South, against the south edge
      - capture banks 0 to 3
      - MX, pins up into the estimator band
-     - x = 459.8 um to the east edge
+     - x = 459.4 um to the east edge
 
-The estimator band is 277 um high and the main band 656 um. The split follows the logic area of a placed
+The sample input pins sit on the west edge beside the estimator band, centred at a fifth of the edge's
+height, so that the input stage and its 26 nets stay out of the opening. The estimator band is 277.0 um high (280 um set, rounded down to the row grid) and the main band 655.7 um. The split follows the logic area of a placed
 netlist at N = 3: the estimator, input stage and bridge hold about 31% of the standard-cell area, the
 rest about 69%. Each macro has a 10 um halo. The southwest corner (400 um of the south row) is left to the
 clock, reset and AHB pins. The north edge east of x = 1,780 um (die coordinates) holds no macro and no pin
@@ -299,9 +300,12 @@ The macros block Metal1 to Metal4, and only Metal5, which is horizontal, passes 
 two bands therefore run through the opening west of the middle row. On the netlist of the first full pass,
 about 1,260 nets join the estimator band's units to those of the main band, and about 25 of them are
 per-sample (estimator to tracking loop); the rest are register reads, estimator results and host access.
-The vertical layers give 2.08 tracks per um (Metal2 and Metal4 at 0.48 um pitch), and 1.2 per um after the
-global router's reservations of 65% on Metal2 and 15% on Metal4. The opening is at least 500 um wide
-(1,200 tracks, about one for each crossing net); it is 599.6 um in this plan. No per-sample path between
+Metal2 and Metal4, the vertical layers, each give 2.08 tracks per um (0.48 um pitch), 4.17 per um
+together, and 2.5 per um after the global router's reservations of 65% on Metal2 and 15% on Metal4. The
+opening is at least 500 um wide (1,250 tracks after reservations, about one for each crossing net); it is
+599.6 um in this plan, 1,499 tracks, of which the crossing nets need about 85%. A net needs a track only
+where it crosses the line of the middle row, and global routing of this floorplan shows no overflow
+(run 011). No per-sample path between
 two units of the main band crosses a macro line.
 
 ``scripts/plan.py`` places the rows for N = 3 and stops for other channel counts, which need a new
@@ -319,7 +323,8 @@ and are the block's supply pins. Metal5 stripes run horizontally over each SRAM 
 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Metal5 is not used for core stripes, because they block
 the rails' stacked vias to TopMetal1. TopMetal2 is left to the top. Static IR drop is judged at the
 slow corner with feed points where the top's TopMetal2 straps would cross the TopMetal1 stripes, every
-150 um (integration notes, section Power).
+150 um (integration notes, section Power). The drops of the block and of the top's grid add, so the block
+takes half of the 3% limit, 1.5% (16 mV at 1.08 V) per rail, and the top the other half.
 
 Clock structure
 ---------------

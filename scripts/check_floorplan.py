@@ -47,7 +47,7 @@ def port_rule(name, width, height):
     """Edge and span that the specification gives each port, as (edge, low, high) along the edge."""
     base = name.split("[")[0]
     if base.startswith("smp_"):
-        return "west", height / 3, 2 * height / 3
+        return "west", height / 8, height / 2
     if base.startswith("dac_"):
         return "east", height / 2, height
     if base in AHB:

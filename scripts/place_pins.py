@@ -24,7 +24,7 @@ GROUPS = [
       *bits("hwdata", 32), *bits("hrdata", 32), "hreadyout", "hresp"]),
     ("scan", "west", {"at_um": 40.0},
      ["scan_en", *bits("scan_in", 8), *bits("scan_out", 8)]),
-    ("sample input", "west", {"center": 0.5},
+    ("sample input", "west", {"center": 0.2},
      [*bits("smp_iq", 24), "smp_valid", "smp_sync"]),
     ("DAC output", "east", {"center": 0.75},
      [*bits("dac_iq", 32), "dac_valid"]),
