@@ -330,7 +330,7 @@ Clock structure
 ---------------
 
 Both clocks enter at the southwest corner. The target is an insertion delay of 3.0 ns or less and a
-skew of 0.6 ns or less per domain at the slow corner. The farthest ``clk_smp`` sinks lie about 3.2 mm
+skew of 0.6 ns or less per domain at the slow corner. The farthest ``clk_smp`` sinks (northeast rows) lie about 3.56 mm
 of wire from the entry, so the tree is a trunk on Metal4 and Metal5 towards the die center, then a balanced
 tree with leaf clusters of at most 8 (the kit's fanout limit). Each channel's
 clock gate sits at its channel's tap, and the gate cell drives a buffer. Clock nets take no non-default
