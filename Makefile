@@ -151,6 +151,90 @@ STRAP_PITCH_UM ?= 150
 power-sources: $(BUILD)/final/$(TOP).odb
 	$(RUN_ODB_PYTHON) scripts/power_sources.py $< $(POWER_SOURCES) --pitch $(STRAP_PITCH_UM) $(call logged,power_sources)
 
+# Hand-off views, one folder for each revision
+# The VIEW_ variables name one revision's database and files, so that revision B's views come from the same rules.
+VIEWS := $(BUILD)/views
+VIEW_REVISION ?= A
+VIEW_DB ?= $(BUILD)/final/$(TOP).odb
+VIEW_GDS ?= $(BUILD)/final/$(TOP).gds
+VIEW_NETLIST ?= $(BUILD)/final/$(TOP).v
+VIEW_SPEF ?= $(BUILD)/7_final.spef
+VIEW_FUNC_SDC ?= constraints/func.sdc
+VIEW_SHIFT_SDC ?= constraints/shift.sdc
+VIEW_OUT ?= $(VIEWS)/$(VIEW_REVISION)
+VIEW_CORNERS := slow typical fast
+VIEW_FILES = $(addprefix $(VIEW_OUT)/,$(TOP).gds $(TOP).lef $(TOP).v func.sdc shift.sdc pin_order.txt) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(TOP)_$(corner).lib $(VIEW_OUT)/$(TOP)_$(corner).spef)
+
+# Revision B's database and its own functional constraints, from make revb
+REVB ?=
+REVB_BUILD ?= $(BUILD)/revb
+REVB_FUNC_SDC ?= constraints/revb_func.sdc
+REVB_VIEW = VIEW_REVISION=B VIEW_DB=$(REVB_BUILD)/$(TOP).odb VIEW_GDS=$(REVB_BUILD)/$(TOP).gds \
+  VIEW_NETLIST=$(REVB_BUILD)/$(TOP).v VIEW_SPEF=$(REVB_BUILD)/7_final.spef VIEW_FUNC_SDC=$(REVB_FUNC_SDC)
+
+.PHONY: views view-set integration-doc
+
+views: gds $(if $(REVB),revb)
+	$(MAKE) --no-print-directory view-set
+	@if [ -e $(REVB_BUILD)/$(TOP).odb ]; then \
+	  $(MAKE) --no-print-directory view-set $(REVB_VIEW); \
+	else \
+	  echo "views: no revision B database at $(REVB_BUILD)/$(TOP).odb, so revision A alone"; \
+	fi
+
+# Check the pin order, the abstract and the timing views against the database
+view-set: $(VIEW_FILES) | $(LOGS)
+	$(RUN_ODB_PYTHON) scripts/pin_order.py check $(VIEW_DB) $(VIEW_OUT)/pin_order.txt --lef $(VIEW_OUT)/$(TOP).lef \
+	  --liberty $(VIEW_CORNERS:%=$(VIEW_OUT)/$(TOP)_%.lib) $(call logged,views_$(VIEW_REVISION)_check)
+	@ls -l $(VIEW_FILES)
+
+$(VIEW_OUT):
+	@mkdir -p $@/work $@/reports
+
+$(VIEW_OUT)/$(TOP).gds: $(VIEW_GDS) | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/$(TOP).v: $(VIEW_NETLIST) | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/$(TOP)_%.spef: $(VIEW_SPEF).% | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/func.sdc: $(VIEW_FUNC_SDC) | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/shift.sdc: $(VIEW_SHIFT_SDC) | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/$(TOP).lef: $(VIEW_DB) flow/abstract.tcl | $(VIEW_OUT) $(LOGS)
+	ODB=$< LEF=$@ $(RUN_OPENROAD) flow/abstract.tcl $(call logged,views_$(VIEW_REVISION)_lef)
+
+$(VIEW_OUT)/pin_order.txt: $(VIEW_DB) scripts/pin_order.py | $(VIEW_OUT) $(LOGS)
+	$(RUN_ODB_PYTHON) scripts/pin_order.py write $< $@ $(call logged,views_$(VIEW_REVISION)_pins)
+
+# Write each timing view in a session of its own, with that corner's parasitics
+$(VIEW_OUT)/$(TOP)_%.lib: $(VIEW_DB) $(VIEW_SPEF).% $(VIEW_FUNC_SDC) flow/views.tcl | $(VIEW_OUT) $(LOGS)
+	CORNER=$* ODB=$(VIEW_DB) SPEF=$(VIEW_SPEF).$* SDC=$(VIEW_FUNC_SDC) LIB=$@ WORK=$(VIEW_OUT)/work \
+	  ARRIVAL=$(VIEW_OUT)/reports/arrival_$*.txt $(RUN_OPENROAD) flow/views.tcl $(call logged,views_$(VIEW_REVISION)_$*)
+
+# Integration notes' generated tables, from the views; VIEWS_LABEL names the run that built the database
+VIEWS_LABEL ?=
+REVB_LABEL ?= $(VIEWS_LABEL)
+
+integration-doc: views
+	$(if $(VIEWS_LABEL),,$(error give VIEWS_LABEL, the run that built the database))
+	$(PYTHON) scripts/pin_order.py table $(VIEWS)/A/pin_order.txt doc/integration_pins_a.rst --title "Revision A" \
+	  --label "$(VIEWS_LABEL)"
+	$(PYTHON) scripts/view_figures.py --reports $(VIEWS)/A/reports --pins $(VIEWS)/A/pin_order.txt \
+	  --label "$(VIEWS_LABEL)" --out doc/integration_clocks_a.rst
+	@if [ -e $(VIEWS)/B/pin_order.txt ]; then \
+	  $(PYTHON) scripts/pin_order.py table $(VIEWS)/B/pin_order.txt doc/integration_pins_b.rst \
+	    --title "Revision B, DAC output" --select 'dac_.*' --label "$(REVB_LABEL)"; \
+	else \
+	  echo "integration-doc: no revision B views, so doc/integration_pins_b.rst is left as it is"; \
+	fi
+
 # Sign-off: the command, then the project's own checks, each run whatever the others gave
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 # Extra arguments to the command, such as --record after a change that moves the figures
@@ -159,7 +243,7 @@ SIGNOFF_WORK := $(BUILD)/signoff
 SIGNOFF_CHECKS := signoff-command check-clock-tree check-scan check-reset check-floorplan check-cases
 .PHONY: $(SIGNOFF_CHECKS) check-cases
 
-signoff: gds power-sources
+signoff: gds power-sources views
 	@rm -rf $(SIGNOFF_WORK); mkdir -p $(SIGNOFF_WORK)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_WORK)/$$check.log 2>&1; then echo "PASS $$check"; \
@@ -197,6 +281,12 @@ check-cases:
 	$(PYTHON) scripts/check_reset.py --sequence tests/cases/reset_without_hresetn.txt --work $(BUILD)/cases/reset \
 	  > $(LOGS)/case_reset.log 2>&1; test $$? -eq 1
 	grep "FAIL .* unknown control outputs" $(LOGS)/case_reset.log
+	@echo "check-cases: a pin moved from its place in the pin order must fail"
+	$(RUN_OPENROAD) tests/cases/pin_moved.tcl > $(LOGS)/case_pin_order.log 2>&1
+	$(RUN_ODB_PYTHON) scripts/pin_order.py check $(BUILD)/cases/pin_moved.odb $(VIEWS)/A/pin_order.txt \
+	  --lef $(VIEWS)/A/$(TOP).lef >> $(LOGS)/case_pin_order.log 2>&1; test $$? -eq 1
+	grep "FAIL pin smp_iq\[0\]: order" $(LOGS)/case_pin_order.log
+	grep "FAIL lef smp_iq\[0\]" $(LOGS)/case_pin_order.log
 
 # Floorplan and scan check, and its bad inputs
 CHECK_FLOORPLAN = $(RUN_ODB_PYTHON) scripts/check_floorplan.py
