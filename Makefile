@@ -227,7 +227,7 @@ integration-doc: views
 	$(PYTHON) scripts/pin_order.py table $(VIEWS)/A/pin_order.txt doc/integration_pins_a.rst --title "Revision A" \
 	  --label "$(VIEWS_LABEL)"
 	$(PYTHON) scripts/view_figures.py --reports $(VIEWS)/A/reports --pins $(VIEWS)/A/pin_order.txt \
-	  --label "$(VIEWS_LABEL)" --out doc/integration_clocks_a.rst
+	  --chains $(REPORTS)/scan_chains.json --label "$(VIEWS_LABEL)" --out doc/integration_figures_a.rst
 	@if [ -e $(VIEWS)/B/pin_order.txt ]; then \
 	  $(PYTHON) scripts/pin_order.py table $(VIEWS)/B/pin_order.txt doc/integration_pins_b.rst \
 	    --title "Revision B, DAC output" --select 'dac_.*' --label "$(REVB_LABEL)"; \

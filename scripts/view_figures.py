@@ -1,6 +1,7 @@
 """Clock figures of the hand-off views"""
 
 import argparse
+import json
 import os
 import sys
 
@@ -43,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder of the views' arrival_CORNER.txt")
     parser.add_argument("--pins", required=True, help="the pin order file")
+    parser.add_argument("--chains", required=True, help="the scan chains as the stitcher reported them")
     parser.add_argument("--label", required=True, help="where the figures come from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -50,6 +52,10 @@ def main():
     try:
         records = {corner: read_arrival(os.path.join(args.reports, f"arrival_{corner}.txt")) for corner, _ in CORNERS}
         entries = read_entries(args.pins)
+        with open(args.chains) as handle:
+            chains = {int(index): entry for index, entry in json.load(handle).items()}
+        if not chains:
+            raise ValueError(f"{args.chains} lists no chains")
         for clock in ("clk_smp", "hclk"):
             if clock not in entries:
                 raise ValueError(f"{args.pins} has no pin {clock}")
@@ -85,6 +91,13 @@ def main():
             mean = records[corner][("clock", clock)][3]
             lines.append(f'   "{group_label}", ``{clock}``, "{corner_label}", {count}, {earliest:.3f}, {latest:.3f},'
                          f' "{earliest - mean:+.3f} to {latest - mean:+.3f}"')
+    lines.append("")
+
+    # Scan chains
+    lines += [f".. csv-table:: Scan chains ({args.label})",
+              '   :header: "Chain", "Input", "Output", "Clock", "Flip-flops"', ""]
+    for index, entry in sorted(chains.items()):
+        lines.append(f"   {index}, ``scan_in[{index}]``, ``scan_out[{index}]``, ``{entry['clock']}``, {entry['length']}")
     lines.append("")
 
     with open(args.out, "w") as handle:
