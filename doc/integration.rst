@@ -1,82 +1,233 @@
 Integration notes
 =================
 
-Rengo-IRE is delivered as one hard block, ``rengo_ire``, with ``ECHO_CHANNELS`` = 3. This page is for
-the chip team that places it. Ports and registers are in the interface document.
+Rengo-IRE is delivered to you as one hard block, ``rengo_ire``, built flat with ``ECHO_CHANNELS`` = 3.
+The die is 2,234.4 x 1,398.6 um. Signals are routed on Metal1 to Metal5 inside the block, the supply
+pins are TopMetal1 stripes, and TopMetal2 is yours. Revision A ships first. Revision B is an ECO on
+revision A's routed database that moves the DAC bus to the north edge and tightens two port budgets
+(section Revision B). Ports, registers and reset behaviour are given in the interface document.
 
 Views
 -----
 
-``make gds`` writes the block's GDS, and ``make signoff`` rebuilds every view from a clean checkout.
+``make views`` writes the views of revision A into ``build/rengo_ire/views/A/``, and those of revision B
+into ``build/rengo_ire/views/B/`` once revision B's database exists (``make views REVB=1`` builds it
+first). Each folder holds the files below. The same rules serve both revisions, with the database, the
+parasitics and the functional constraints of each.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Where ``make`` writes it
-   * - Synthesized netlist
-     - ``build/rengo_ire/1_synth/rengo_ire.v``
-   * - Final netlist, DEF and database
-     - ``build/rengo_ire/final/``
-   * - GDS
-     - ``build/rengo_ire/final/rengo_ire.gds``
-   * - Constraints by mode
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+   * - File
+     - Contents
+   * - ``rengo_ire.gds``
+     - Layout, the final GDS of the flow
+   * - ``rengo_ire.lef``
+     - Abstract: signal pins, supply stripes on TopMetal1, one obstruction over each of Metal1 to
+       TopMetal1
+   * - ``rengo_ire_slow.lib``, ``rengo_ire_typical.lib``, ``rengo_ire_fast.lib``
+     - Timing models at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C),
+       functional mode
+   * - ``rengo_ire.v``
+     - Final netlist
+   * - ``rengo_ire_slow.spef``, ``rengo_ire_typical.spef``, ``rengo_ire_fast.spef``
+     - Extracted parasitics of the final layout at each corner
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of the functional and scan shift modes
+   * - ``pin_order.txt``
+     - Edge, order, centre and layer of every signal pin
+
+Each timing model is written in an OpenROAD session of its own, with only that corner's cells, SRAMs and
+parasitics loaded, because with several corners loaded the fast model takes the slow corner's
+clock-to-output delay and would hide hold misses at your level. The models are written from the
+functional constraints with the port driving cells removed, so that your own drivers are not counted
+twice. Their arcs include the block's clock insertion delay, so you time the block from its clock pins
+without adding a latency of your own. The models list ``VDD`` and ``VSS`` as plain inputs, not as
+supply pins.
+
+The pin order file is written from the database by ``scripts/pin_order.py``, which is then run a
+second time to compare the file, the abstract and the three timing models with the database (pins,
+edges, order, positions, layers, directions and supply stripes). ``make views`` stops on any difference.
+
+The constraint files source the sign-off environment's clock-arrival helper, which places each port
+budget at the mean clock arrival of the block's registers (section Port budgets). Outside that
+environment you need the timing models and the tables below, not the SDC.
+
+The abstract carries no antenna figures, so a net that enters the block can break the antenna rule in
+your GDS while your router's own check passes. Place an ``sg13g2_antennanp`` beside each of the block's
+inputs and beside each gate that the block drives before global routing.
 
 Outline and pins
 ----------------
 
-The die is a rectangle at 1.6:1, sized for 52% starting utilization. Its size follows from synthesis
-and is given in the README with the run that produced it. All signal pins are on Metal2 (south edge)
-and Metal3 (west and east edges), 0.3 um wide, at a pitch of 3.84 um.
+Every signal pin is 0.3 um wide and 1.0 um long, on Metal2 on the south and north edges and on Metal3 on
+the west and east edges, at a pitch of 3.84 um. Both clocks, both resets, scan and the AHB-Lite slave are
+placed at the southwest, the sample input at mid-height of the west edge, and the DAC bus of revision A
+in the upper half of the east edge.
+
+The tables below are generated from the database by the pin-order script, with the command
+``make integration-doc VIEWS_LABEL="<run>"``. Each table numbers the pins of its edge from the south end
+(west and east edges) or from the west end (south and north edges).
+
+.. include:: integration_pins_a.rst
+
+The north edge of revision A carries no pin east of x = 1,780 um. This stretch is reserved for revision
+B's DAC pins, so your routes to the block must leave it free.
+
+Clocks
+------
+
+Both clocks enter on the south edge near the southwest corner, ``clk_smp`` at x = 34.08 um and ``hclk``
+at x = 41.76 um, and they are asynchronous to each other. The block's tree is built to an insertion delay
+of 3.0 ns and a skew of 0.6 ns in each domain at the slow corner. The README gives the sign-off figures
+of each run against these targets.
+
+The tables below give the latency from each clock pin to the registers and SRAM clock pins, and to the
+registers on port paths, at every corner. A latency is the midpoint of the early and late arrival with
+the 5% derates applied, measured with an ideal edge at the clock pin, so your clock driver adds its own
+delay. SRAM clock pins count as registers, and clock gates are left out.
+
+.. include:: integration_figures_a.rst
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's registers, which is the Mean column
+of the clock table above. For an input with budget [min, max] in a mode, your data must be stable at the
+block's pin from (mean + max) after the clock edge at the block's clock pin until (mean + min) after the
+next edge. For an output with budget [min, max], the block's data is stable at its pin by one period plus
+mean minus max after the launching edge, and it holds until mean minus min after the next edge. The
+timing models hold the same paths in detail.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins
-     - Edge
-     - Position, in order
-   * - ``clk_smp``, ``rst_smp_n``, ``hclk``, ``hresetn``
-     - south
-     - from x = 34 um, west to east
-   * - AHB-Lite: ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hready``, ``hwdata``,
-       ``hrdata``, ``hreadyout``, ``hresp``
-     - south
-     - from x = 60 um, west to east, bit 0 first in each bus
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - from y = 40 um, south to north
+   * - Ports
+     - Clock
+     - Input delay, func (ns)
+     - Output delay, func (ns)
    * - ``smp_iq``, ``smp_valid``, ``smp_sync``
-     - west
-     - centered on mid-height, south to north
+     - ``clk_smp``
+     - [0, 2.5] (revision B: [0, 3.2])
+     -
    * - ``dac_iq``, ``dac_valid``
-     - east
-     - centered at three quarters of the height, south to north
+     - ``clk_smp``
+     -
+     - [0, 2.9] (revision B: [0, 3.6])
+   * - AHB-Lite inputs, with ``hresetn``
+     - ``hclk``
+     - [0, 4.5]
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     -
+     - [0, 4.5]
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk_smp``
+     - [0, 2.5]
+     - [0, 2.9]
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - [0, 2.5]
+     - [0, 2.9]
 
-The north edge from x = 1,780 um to the east corner carries no pin and no block-level route that a
-later revision needs, so that the DAC bus can move there.
-
-Clocks and resets
------------------
-
-Both clocks enter at the southwest corner, from the chip's clock block, and are asynchronous to each
-other. The block's own tree is to add at most 3.0 ns of insertion delay in each domain at the slow
-corner; the layout of run 010 does not meet that yet for ``clk_smp`` (see the README), while ``hclk``
-takes about 0.5 ns.
-Port budgets count from the mean clock arrival at the registers, so the top should balance its clock
-to the block's pin with that insertion in mind. ``hresetn`` must be released in step with ``hclk``, as
-AHB-Lite requires; it is timed as an AHB input at 4.5 ns. ``rst_smp_n`` may come from any source.
+In scan shift mode every port has [0, 10] ns on a 40 ns clock. ``rst_smp_n`` is asynchronous and is
+bounded to one ``clk_smp`` period (7.143 ns) into its synchronizer, with no hold check. Every port is
+judged with an ``sg13g2_buf_4`` driver and a 20 fF load. Sign-off holds the port registers within 300 ps
+of the mean arrival, and the Offset column above gives where they lie.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes (``VDD`` and ``VSS``). TopMetal2 belongs to the top
-and carries no block shape. The static IR-drop figure assumes that the top's TopMetal2 straps cross the
-block's stripes every 150 um and are joined to them there; a coarser strap pitch raises the drop. The
-IR-drop limit of 3% is shared with the top, since the drops of the two levels add.
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each
+net, running over the whole core height. The block places no shape on TopMetal2, which is left to you,
+and the abstract obstructs TopMetal1 over the whole block, so your straps over the block run on
+TopMetal2 and reach the stripes with TopMetal1 to TopMetal2 vias only.
+
+The block's static IR drop is judged at the slow corner with feed points where your TopMetal2 straps
+cross its stripes. The feed points assume horizontal straps every 150 um for each net, ``VDD`` from a
+quarter pitch above the core's south edge and ``VSS`` half a pitch above ``VDD`` (``STRAP_PITCH_UM`` in
+the Makefile, written out by ``scripts/power_sources.py``). A coarser pitch raises the block's drop. The
+3% limit per rail of the specification covers the whole path from your supply pads to the block's
+cells, so the drops of the two levels add. In run 010 the block's drop at this pitch was 0.17% (1.8 mV)
+of the slow corner's 1.08 V, which leaves 2.83% to your grid down to the strap crossings.
+
+Halos and keep-outs
+-------------------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so you cannot route through the block
+below TopMetal2. Leave a routing channel along the south, west and east edges where the pins are, and
+along the east part of the north edge for revision B (section Revision B). The die has a margin of 24 um
+on the west and east and 15.12 um on the south and north between its edge and the block's rows. Inside
+the block every SRAM has a 10 um halo, and the place under DL0 in the SRAM spine is a placement
+keep-out. These need nothing from you.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 in ``clk_smp`` and chain 7 in ``hclk``.
-Shift at 25 MHz with ``scan_en`` high; hold ``scan_en`` low in functional use.
+Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by
+``clk_smp`` and chain 7 by ``hclk``, so no chain mixes clocks and none needs a lockup latch. Hook each
+chain to your tester in its own clock domain. Hold ``scan_en`` at 1 to shift, at 25 MHz on both clocks,
+and at 0 in functional use, where it is held by case analysis. The chain lengths are in the table in
+section Clocks.
+
+Resets
+------
+
+Each domain has its own active-low reset, and either can be asserted alone. ``rst_smp_n`` may come from
+any source, since it passes a two-flop synchronizer in ``clk_smp``. ``hresetn`` must be released in step
+with ``hclk``, as AHB-Lite requires, because it is used directly as a synchronous reset and is timed as
+an AHB input. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_smp_n``
+     - 24 ``clk_smp`` cycles and 12 ``hclk`` cycles, whichever is longer (171 ns)
+   * - ``hresetn``
+     - 8 ``hclk`` cycles (80 ns), with ``clk_smp`` running
+
+At power-up, start both clocks, hold both resets for their minimum lengths, and release them in either
+order. The hclk side answers transfers with ERROR until it has seen the release of ``rst_smp_n``, at most
+3 ``clk_smp`` cycles plus 3 ``hclk`` cycles after ``rst_smp_n`` rises. ``make check-reset`` simulates
+both resets applied from power-up, ``rst_smp_n`` for 16 ``clk_smp`` cycles and ``hresetn`` for 8 ``hclk``
+cycles (``tests/cases/reset_minimum.txt``), and checks that ``dac_valid``, ``hreadyout``, ``hresp`` and ``scan_out`` are known after the
+release. The interface document, section Resets, gives the outcome of a transfer in flight at either
+reset.
+
+Revision B
+----------
+
+Revision B changes only what the late change of the statement of work asks for. It is an ECO on revision
+A's routed database with the clock tree frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``dac_iq``, ``dac_valid``
+     - east edge, upper half
+     - north edge, east half (x at least 1,117.2 um, within the reserve east of about 1,780 um)
+   * - DAC output budget, func
+     - [0, 2.9] ns
+     - [0, 3.6] ns
+   * - Sample input budget, func
+     - [0, 2.5] ns
+     - [0, 3.2] ns
+   * - Clock tree, latencies, macros and every other pin
+     - as built
+     - unchanged
+   * - Instances added or moved
+     -
+     - at most 4% of revision A's
+
+New or moved port flip-flops sit on existing clock leaves and scan chains, so the clock table above holds
+for both revisions, and a scan chain can only grow by the flip-flops that revision B adds. Revision B has its own functional constraints, and its views come from
+its own database. The order of the DAC pins is set by revision B's pin placement, and the table below is
+filled from its database by ``make integration-doc``.
+
+.. include:: integration_pins_b.rst
