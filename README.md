@@ -72,7 +72,9 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks (1:56:32 at 8 threads in run 010); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run` and the project's own checks (1:56:32 at 8 threads in run 010); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make views` | The hand-off views of each revision (GDS, abstract, timing models and parasitics at three corners, netlist, constraints, pin order) into `build/rengo_ire/views/`, checked against the database |
+| `make integration-doc VIEWS_LABEL="run NNN"` | Regenerates the pin, clock and scan tables of the integration notes from the views |
 | `bash tests/run_bench.sh` | The eleven bench runs in Verilator, for quick use |
 | `python3 model/gen_cases.py` | Regenerates the bench's vectors in `tests/cases/` from the reference model |
 
@@ -85,4 +87,4 @@ their inputs changes. `THREADS` sets the thread count (default 8); results repea
 vector generator; `tests/` the model's tests and the test inputs; `constraints/` the SDC for `func` and
 `shift`; `flow/` the OpenROAD and Yosys stages and their settings; `scripts/` OpenDB and check
 scripts; `signoff/` the sign-off configuration and its locked limits; `doc/` specification, interface,
-integration notes and design review; `runs/` the run table and records.
+integration notes, design review and release note; `runs/` the run table and records.
