@@ -1,4 +1,4 @@
-The figures below are measured on run 010's database, revision A before the new floorplan by ``flow/views.tcl``, in the sessions that write the timing views, and tabulated by ``scripts/view_figures.py``.
+The figures below are measured by ``flow/views.tcl`` in the sessions that write the timing views, on run 010's database, revision A before the new floorplan, and tabulated by ``scripts/view_figures.py``.
 
 .. csv-table:: Clock entry and latency at the registers (run 010's database, revision A before the new floorplan)
    :header: "Clock", "Entry pin", "Corner", "Registers", "Earliest (ns)", "Mean (ns)", "Latest (ns)"

@@ -69,8 +69,8 @@ def main():
         sys.exit(f"view_figures: FAIL {error}")
 
     # Clock entry and latency at each corner
-    lines = [f"The figures below are measured on {args.label} by ``flow/views.tcl``, in the sessions that write the "
-             "timing views, and tabulated by ``scripts/view_figures.py``.", "",
+    lines = [f"The figures below are measured by ``flow/views.tcl`` in the sessions that write the timing views, on "
+             f"{args.label}, and tabulated by ``scripts/view_figures.py``.", "",
              f".. csv-table:: Clock entry and latency at the registers ({args.label})",
              '   :header: "Clock", "Entry pin", "Corner", "Registers", "Earliest (ns)", "Mean (ns)", "Latest (ns)"',
              "", ]
