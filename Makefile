@@ -201,11 +201,14 @@ $(VIEW_OUT)/$(TOP).v: $(VIEW_NETLIST) | $(VIEW_OUT)
 $(VIEW_OUT)/$(TOP)_%.spef: $(VIEW_SPEF).% | $(VIEW_OUT)
 	cp $< $@
 
-$(VIEW_OUT)/func.sdc: $(VIEW_FUNC_SDC) | $(VIEW_OUT)
-	cp $< $@
+# Constraints per mode, written with the numbers that the SDC derives from this layout's clock arrivals
+$(VIEW_OUT)/func.sdc: $(VIEW_DB) $(VIEW_SPEF).slow $(VIEW_FUNC_SDC) flow/view_sdc.tcl | $(VIEW_OUT) $(LOGS)
+	ODB=$(VIEW_DB) SPEF=$(VIEW_SPEF).slow SDC=$(VIEW_FUNC_SDC) OUT=$@ $(RUN_OPENROAD) flow/view_sdc.tcl \
+	  $(call logged,views_$(VIEW_REVISION)_func_sdc)
 
-$(VIEW_OUT)/shift.sdc: $(VIEW_SHIFT_SDC) | $(VIEW_OUT)
-	cp $< $@
+$(VIEW_OUT)/shift.sdc: $(VIEW_DB) $(VIEW_SPEF).slow $(VIEW_SHIFT_SDC) flow/view_sdc.tcl | $(VIEW_OUT) $(LOGS)
+	ODB=$(VIEW_DB) SPEF=$(VIEW_SPEF).slow SDC=$(VIEW_SHIFT_SDC) OUT=$@ $(RUN_OPENROAD) flow/view_sdc.tcl \
+	  $(call logged,views_$(VIEW_REVISION)_shift_sdc)
 
 $(VIEW_OUT)/$(TOP).lef: $(VIEW_DB) flow/abstract.tcl | $(VIEW_OUT) $(LOGS)
 	ODB=$< LEF=$@ $(RUN_OPENROAD) flow/abstract.tcl $(call logged,views_$(VIEW_REVISION)_lef)
