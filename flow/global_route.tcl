@@ -18,22 +18,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Close Metal4 over each SRAM
-# The SRAMs' Metal4 obstructions cover only about half of their area, and their Metal4 supply pins fill the rest
-# to gaps of 0.26 um, too narrow for a wire. The global router counted the half that the obstructions leave as
-# free, routed nets straight across the macros, and the detailed router then took them round (run 010: -0.27 ns
-# at global route, -1.03 ns routed). The signal pins are on Metal2 at the pin edge, so closing the whole outline
-# on Metal4 leaves their access alone.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set outline [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  set_global_routing_region_adjustment $outline -layer Metal4 -adjustment 1.0
-}
-
 # Route and record the overflow
 tee -file $reports/6_grt_overflow.txt {global_route -congestion_iterations 100 -congestion_report_file $reports/6_grt_congestion.rpt -verbose}
 
@@ -45,15 +29,6 @@ tee -file $reports/6_grt_overflow.txt {global_route -congestion_iterations 100 -
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_mode func
-
-# Buffer clock pins whose slew is over the bound on global-route parasitics
-# This is the last change to the clock nets: the post-route stage leaves every clock wire as routed here.
-source flow/clock_repair.tcl
-set_propagated_clock [all_clocks]
-set slewed [buffer_clock_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]]
-set split [split_clock_fanout 8]
-puts "grt: $slewed clock nets buffered at their pins, $split clock nets split"
-estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 repair_design
