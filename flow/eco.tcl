@@ -140,12 +140,15 @@ write_db $build/7_2_droute.odb
 # Mend antennas on the rerouted nets, with the fill still out
 # The router moves neighbours of the changed nets too, and a round of diodes can leave new misses, so up to three
 # rounds are run.
+set remaining [check_antennas -report_file $reports/7_antenna.txt]
 set round 0
-while {[check_antennas -report_file $reports/7_antenna.txt] > 0 && $round < 3} {
+while {$remaining > 0 && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+  set remaining [check_antennas -report_file $reports/7_antenna.txt]
   incr round
 }
+puts "eco: $remaining nets over the antenna rule after $round rounds of repair"
 
 # Count the clock nets whose wires the router changed
 set clock_rerouted {}

@@ -17,16 +17,21 @@ detailed_route -output_drc $reports/6_route_drc.rpt -save_guide_updates -verbose
 write_db $build/6_2_droute.odb
 
 # Mend what the router left to antennas, then route the diodes in
-# The fill cells come out first and go back after, since the diodes need free sites. One round is enough on
-# detailed routes.
-if {[check_antennas -report_file $reports/6_route_antenna.txt] > 0} {
+# The fill cells come out first and go back after, since the diodes need free sites. A round of diodes can leave
+# new misses on the nets that the router moved, so up to three rounds are run, and what remains is reported.
+set remaining [check_antennas -report_file $reports/6_route_antenna.txt]
+set round 0
+if {$remaining > 0} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
+  while {$remaining > 0 && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+    set remaining [check_antennas -report_file $reports/6_route_antenna.txt]
+    incr round
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
-  check_antennas -report_file $reports/6_route_antenna.txt
 }
+puts "route: $remaining nets over the antenna rule after $round rounds of repair"
 global_connect
 
 # Write the routed layout before extraction, which drops the router's patches
