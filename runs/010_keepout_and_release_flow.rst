@@ -54,3 +54,34 @@ Die 2,234.4 x 1,398.6 um, die_area_um2 3,125,031.8; cell area 1.081 mm2; power 7
 Open causes: the setup misses lie on channel nets routed round the spine (delay-line side to rotator); the
 electrical misses are drivers of such nets; the antenna is on a capture-SRAM clock branch that the
 post-route stage did not rerun diodes for in sign-off's reading, and the flow's own antenna check passed it.
+
+Global route against detailed route, read after the run
+-------------------------------------------------------
+
+The five long nets of the worst path (``g_echo[0].u_echo.delay_in_q[6]`` to ``u_rotator.echo_i[11]``) were
+compared between the global route (guides in ``6_1_grt.odb``) and the detailed route (``6_route.odb``).
+Lengths in um; the spine gap between DL0 and DL1 is x = 992.3 to 1012.3::
+
+   net        driver    GR total  DR total  GR M2/M3/M4/M5         crossing of the spine
+   _013684_   nand4_1   619       607       158/252/166/43         Metal4 in the gap, both routes
+   net20618   buf_8     950       965       108/0/353/490          Metal2 in the gap, both routes
+   _003278_   nor3_2    576       586       0/0/14/562             none (Metal5, 60 um north of DL1)
+   net29007   buf_16    540       528       0/144/324/72           Metal4 in the gap, both routes
+   net20626   buf_8     324       332       0/0/122/202            none (south of DL2)
+
+The global router counts no Metal2, Metal3 or Metal4 capacity over the SRAMs (usage equals capacity in every
+macro gcell, and no guide enters a macro), and the same 36 nets use the gap in both routes. The routes agree
+within 3%. The miss lies in the estimate's wire capacitance: the flow took Metal5 at 0.086 fF/um from the kit's
+LibreLane fit, while extraction gives 0.185 fF/um at the slow corner. ``_003278_`` (96% Metal5) reads 56 fF
+estimated and 115 fF extracted, and its nor3_2 stage 0.49 and 0.92 ns; ``_013684_`` reads 113 and 142 fF, 1.73
+and 2.12 ns. These two stages account for 0.82 of the 0.97 ns that the path loses. With all four layers at
+their extracted values, the global-route estimate of this database reads -1.39 ns instead of -0.27 ns.
+
+Corrections to the text above. The -0.266 ns at global route and -1.029 ns routed are on
+``u_regs.rsp_rdata_q`` (capture read data); the echo path read -0.055 ns at global route. Its nets cross the
+spine through the gap in both routes or do not cross it, so "routed round the spine" does not describe them.
+The flow's own antenna check did not pass the capture clock net: the post-route stage's three rounds left it
+over the rule (``reports/7_antenna.txt`` equals sign-off's report) and the stage wrote the layout without
+saying so. That net carried the trunk's non-default rule, so the post-route stage routed it again on the
+signal layers: 357 um of Metal3 reach bank 1's ``A_CLK`` before any Metal4, and its four diodes join it only
+through Metal4.
