@@ -57,7 +57,8 @@
   "bench": {
     "top": "rengo_ire_tb",
     "files": [
-      "tb/rengo_ire_tb.sv"
+      "tb/rengo_ire_tb.sv",
+      "tb/ire_sync_random.sv"
     ],
     "inc": [],
     "data": [
@@ -76,6 +77,9 @@
       "+test=reset_ahb +seed=3",
       "+test=reset_both +seed=4",
       "+test=gated_reset +seed=5"
+    ],
+    "defines": [
+      "IRE_SYNC_DELAY_MODEL"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,8 +24,15 @@ runs=(
   "+test=gated_reset +seed=5"
 )
 rtl=(rtl/*.sv)
+bench=(tb/rengo_ire_tb.sv tb/ire_sync_random.sv)
+defines=(+define+IRE_SYNC_DELAY_MODEL)
 if [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+  mapfile -t defines < <(python3 -c '
+import json
+bench = json.load(open("design.json")).get("bench") or {}
+print("\n".join("+define+" + name for name in bench.get("defines") or []))' | grep .)
   mapfile -t listed < <(python3 -c '
 import json
 bench = json.load(open("design.json")).get("bench") or {}
@@ -48,9 +55,9 @@ for model in "${models[@]}"; do
 done
 
 echo "building rengo_ire_tb in $build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" +define+FUNCTIONAL \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" +define+FUNCTIONAL "${defines[@]}" \
   --top-module rengo_ire_tb -Mdir "$build" -o rengo_ire_tb \
-  "${rtl[@]}" tb/rengo_ire_tb.sv "${models[@]}" \
+  "${rtl[@]}" "${bench[@]}" "${models[@]}" \
   -v "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v -v "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   > "$build/build.log" 2>&1
 if grep -q "%Error" "$build/build.log" || [ ! -x "$build/rengo_ire_tb" ]; then
@@ -78,7 +85,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   figures=$(grep "^FIGURE" "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  printf '%-28s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
+  printf '%-42s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'all runs: %.1f s, %d failed\n' "$total" "$failed"
