@@ -76,7 +76,8 @@
       "+test=reset_smp +seed=2",
       "+test=reset_ahb +seed=3",
       "+test=reset_both +seed=4",
-      "+test=gated_reset +seed=5"
+      "+test=gated_reset +seed=5",
+      "+test=reset_ahb_release +seed=6 +sync_delay"
     ],
     "defines": [
       "IRE_SYNC_DELAY_MODEL"

@@ -1541,6 +1541,93 @@ module rengo_ire_tb;
     read_back_all();
   endtask
 
+  // hresetn released with a read in its first cycle, many times, for the synchronizer delay model
+  task automatic run_reset_ahb_release();
+    int length;
+    int releases;
+    int unsigned read_id;
+    int unsigned write_id;
+    int unsigned check_id;
+    transfer_t first;
+    transfer_t next_write;
+    transfer_t next_read;
+    result_t first_result;
+    result_t write_result;
+    result_t check_result;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [12:0] other;
+
+    bus_read_config();
+    measure_transfer(length);
+    if (!$value$plusargs("releases=%d", releases))
+      releases = 300;
+    noisy_idle = 1;
+    background = 1;
+    if ($test$plusargs("sync_delay"))
+      $display("reset_ahb_release: %0d releases, random synchronizer delays requested", releases);
+    else
+      $display("reset_ahb_release: %0d releases, zero-delay synchronizers", releases);
+
+    for (int point = 0; point < releases; point++) begin
+      // give the register a fresh value, then move the release against clk_smp
+      first = make(random_rw_register(), 0, 32'h0);
+      value = $urandom;
+      mask = write_mask(first.addr);
+      write_okay(first.addr, value);
+      other = random_rw_register();
+      while (other == first.addr)
+        other = random_rw_register();
+      wait_hclk($urandom_range(6));
+
+      // queue the read for the first cycle after release, then a write and its read-back
+      hreset_length = ahb_reset_low + $urandom_range(3);
+      hreset_at = hcycle + 2;
+      first.not_before = hreset_at + 1;
+      next_write = make(other, 1, $urandom);
+      next_write.not_before = hreset_at + 1;
+      next_read = make(other, 0, 32'h0);
+      next_read.not_before = hreset_at + 1;
+      read_id = push(first);
+      write_id = push(next_write);
+      check_id = push(next_read);
+
+      wait_result(read_id, first_result);
+      wait_result(write_id, write_result);
+      wait_result(check_id, check_result);
+      while (hreset_busy || hcycle <= hreset_at)
+        @(negedge hclk);
+      hreset_at = -1;
+
+      // the read must be sampled in the first cycle, and performed once with the register's value
+      if (first_result.accepted != hreset_release_cycle + 1)
+        abort_run($sformatf("bench: first read after hresetn sampled at %0d, release at %0d",
+                            first_result.accepted, hreset_release_cycle));
+      if (first_result.status != OKAY)
+        fail($sformatf("release %0d: read 0x%03h in the first cycle after hresetn got %s", point, first.addr,
+                       outcome(first_result.status)));
+      else if ((first_result.rdata & mask) !== (value & mask))
+        fail($sformatf("release %0d: read 0x%03h in the first cycle after hresetn 0x%08h, expected 0x%08h",
+                       point, first.addr, first_result.rdata, value & mask));
+      if (write_result.status != OKAY || check_result.status != OKAY)
+        fail($sformatf("release %0d: write and read-back after the first read got %s and %s", point,
+                       outcome(write_result.status), outcome(check_result.status)));
+      else if (check_result.rdata !== (next_write.wdata & write_mask(other)))
+        fail($sformatf("release %0d: read-back of 0x%03h 0x%08h, wrote 0x%08h", point, other,
+                       check_result.rdata, next_write.wdata));
+      else
+        note_write(other, next_write.wdata);
+      if (verbose)
+        $display("release %0d: hclk cycle %0d, read 0x%03h %s after %0d waits", point, hreset_release_cycle,
+                 first.addr, outcome(first_result.status), first_result.waits);
+      if (point % 50 == 49)
+        $display("reset_ahb_release: %0d releases done, %0d mismatches", point + 1, errors);
+    end
+
+    background = 0;
+    read_back_all();
+  endtask
+
   task automatic bus_read_config();
     logic [31:0] rdata;
     int status;
@@ -1896,6 +1983,7 @@ module rengo_ire_tb;
       "reset_smp": run_reset_smp();
       "reset_ahb": run_reset_ahb();
       "reset_both": run_reset_both();
+      "reset_ahb_release": run_reset_ahb_release();
       "gated_reset": run_gated_reset();
       default: play_vectors(test);
     endcase

@@ -22,6 +22,7 @@ runs=(
   "+test=reset_ahb +seed=3"
   "+test=reset_both +seed=4"
   "+test=gated_reset +seed=5"
+  "+test=reset_ahb_release +seed=6 +sync_delay"
 )
 rtl=(rtl/*.sv)
 bench=(tb/rengo_ire_tb.sv tb/ire_sync_random.sv)
