@@ -52,7 +52,7 @@ FLOW_COMMON := flow/corners.tcl flow/rc.tcl flow/settings.toml
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl scripts/floorplan.py scripts/place_pins.py scripts/plan.py
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan pdn place cts route eco gds power-sources signoff check-floorplan ci-place early clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds power-sources signoff check-floorplan bench-cases ci-place early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -198,6 +198,17 @@ check-cases:
 	  > $(LOGS)/case_reset.log 2>&1; test $$? -eq 1
 	grep "FAIL .* unknown control outputs" $(LOGS)/case_reset.log
 
+# The bench on its bad input: without the returned view of hresetn the first read after release fails
+BENCH_CASE := +test=reset_ahb_release +seed=6 +sync_delay
+BENCH_CASE_LOG := $(BUILD)/cases/bench/test=reset_ahb_release,seed=6,sync_delay.log
+
+bench-cases: | $(LOGS)
+	@echo "bench-cases: the first read after hresetn without the returned view must fail"
+	BUILD=$(BUILD)/cases/bench bash tests/run_bench.sh -f tests/cases/returned_view_bypass.f "$(BENCH_CASE)" \
+	  > $(LOGS)/case_returned_view.log 2>&1; test $$? -eq 1
+	grep "FAIL" $(LOGS)/case_returned_view.log
+	grep -m 3 "MISMATCH .* in the first cycle after hresetn got ERROR" $(BENCH_CASE_LOG)
+
 # Floorplan and scan check, and its bad inputs
 CHECK_FLOORPLAN = $(RUN_ODB_PYTHON) scripts/check_floorplan.py
 
@@ -233,7 +244,7 @@ clean:
 # flow through global placement with its checks, and sign-off's early run on the placed database
 CI_OUT := build/ci
 CI_CORES ?= 8
-CI_STEPS := ci-signoff ci-model ci-vectors ci-place ci-early
+CI_STEPS := ci-signoff ci-model ci-vectors bench-cases ci-place ci-early
 .PHONY: ci $(CI_STEPS)
 
 ci:

@@ -90,7 +90,13 @@ module ire_ahb_bridge (
   assign smp_in_reset = !smp_rst_n_seen;
 
   // Send once clk_smp is out of reset and has seen hresetn released
+`ifdef IRE_BYPASS_RETURNED_RESET
+  // Set only by a bench case, which shows that the first transfer after hresetn fails without the
+  // returned view. No build sets it.
+  assign send = state_q == HOLD && !smp_in_reset;
+`else
   assign send = state_q == HOLD && !smp_in_reset && !hreset_returned;
+`endif
   assign completed = ack_seen == req_toggle_q;
 
   // Register the reset state for clk_smp

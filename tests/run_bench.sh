@@ -9,6 +9,14 @@ jobs=${JOBS:-4}
 period_ns=7.143
 mkdir -p "$build"
 
+# Take Verilator options for a bad-input case from tests/cases with -f
+options=()
+if [ "${1:-}" = "-f" ]; then
+  [ -f "${2:-}" ] || { echo "missing option file ${2:-}"; exit 1; }
+  options=(-f "$2")
+  shift 2
+fi
+
 # Take sources and runs from design.json when it lists them
 runs=(
   "+test=workload"
@@ -57,7 +65,7 @@ done
 
 echo "building rengo_ire_tb in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" +define+FUNCTIONAL "${defines[@]}" \
-  --top-module rengo_ire_tb -Mdir "$build" -o rengo_ire_tb \
+  "${options[@]}" --top-module rengo_ire_tb -Mdir "$build" -o rengo_ire_tb \
   "${rtl[@]}" "${bench[@]}" "${models[@]}" \
   -v "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v -v "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   > "$build/build.log" 2>&1
