@@ -100,9 +100,8 @@ the plan.
      - high
      - The ``clk_smp`` side's view of the ``hclk`` reset returns to ``hclk`` through a synchronizer,
        and the first transfer after release waits until that view shows the release.
-     - ``test=reset_ahb`` checks the first transfer after each release. It cannot show the race
-       itself, because RTL simulation gives both synchronizers the same delay; the fix rests on the
-       design and is listed as untested in the README.
+     - ``test=reset_ahb_release`` (300 releases with a read in the first cycle, random synchronizer
+       delays), which fails with the returned view bypassed (``make bench-cases``); ``test=reset_ahb``
    * - 13
      - ``hresetn`` is timed at the 2.5 ns input delay of "all other ports" although it is an AHB input
        at 4.5 ns, so a late release at 4.5 ns misses setup while reports are clean.

@@ -55,8 +55,8 @@ global-route estimate sees that; the setup misses all lie on such nets. The post
 itself, and that moves the clocks after its own repair: in run 010 the flow's clk_smp skew went from 0.624
 to 0.675 ns across that stage, while setup stayed at -1.03 ns and hold was mended. The post-route antenna
 miss (ratio 721 on a capture-SRAM clock net at Metal3) was not seen by the flow's own check. The bridge's returned view of
-`hresetn` (design review row 12) rests on the design, since RTL simulation cannot show the synchronizer race
-it prevents. The locked limits now time `hresetn` with the AHB-Lite inputs at 4.5 ns, as the constraints
+`hresetn` (design review row 12) is tested by `test=reset_ahb_release`, which releases `hresetn` 300 times with
+a read in the first cycle while every synchronizer takes each change up to two edges late at random. The locked limits now time `hresetn` with the AHB-Lite inputs at 4.5 ns, as the constraints
 do, and hold the fixed outline as a goal on the die area. The block is flat, so flat timing across a
 hierarchy does not apply.
 
@@ -73,7 +73,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the bench's bad-input case (`make bench-cases`); the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks (1:56:32 at 8 threads in run 010); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
-| `bash tests/run_bench.sh` | The eleven bench runs in Verilator, for quick use |
+| `bash tests/run_bench.sh` | The twelve bench runs in Verilator, for quick use |
 | `python3 model/gen_cases.py` | Regenerates the bench's vectors in `tests/cases/` from the reference model |
 
 `build/` is best made a link to a folder outside the checkout. Stages rerun only when the content of
