@@ -9,6 +9,14 @@ jobs=${JOBS:-4}
 period_ns=7.143
 mkdir -p "$build"
 
+# Take Verilator options for a bad-input case from tests/cases with -f
+options=()
+if [ "${1:-}" = "-f" ]; then
+  [ -f "${2:-}" ] || { echo "missing option file ${2:-}"; exit 1; }
+  options=(-f "$2")
+  shift 2
+fi
+
 # Take sources and runs from design.json when it lists them
 runs=(
   "+test=workload"
@@ -22,10 +30,18 @@ runs=(
   "+test=reset_ahb +seed=3"
   "+test=reset_both +seed=4"
   "+test=gated_reset +seed=5"
+  "+test=reset_ahb_release +seed=6 +sync_delay"
 )
 rtl=(rtl/*.sv)
+bench=(tb/rengo_ire_tb.sv tb/ire_sync_random.sv)
+defines=(+define+IRE_SYNC_DELAY_MODEL)
 if [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+  mapfile -t defines < <(python3 -c '
+import json
+bench = json.load(open("design.json")).get("bench") or {}
+print("\n".join("+define+" + name for name in bench.get("defines") or []))' | grep .)
   mapfile -t listed < <(python3 -c '
 import json
 bench = json.load(open("design.json")).get("bench") or {}
@@ -48,9 +64,9 @@ for model in "${models[@]}"; do
 done
 
 echo "building rengo_ire_tb in $build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" +define+FUNCTIONAL \
-  --top-module rengo_ire_tb -Mdir "$build" -o rengo_ire_tb \
-  "${rtl[@]}" tb/rengo_ire_tb.sv "${models[@]}" \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" +define+FUNCTIONAL "${defines[@]}" \
+  "${options[@]}" --top-module rengo_ire_tb -Mdir "$build" -o rengo_ire_tb \
+  "${rtl[@]}" "${bench[@]}" "${models[@]}" \
   -v "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v -v "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   > "$build/build.log" 2>&1
 if grep -q "%Error" "$build/build.log" || [ ! -x "$build/rengo_ire_tb" ]; then
@@ -78,7 +94,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   figures=$(grep "^FIGURE" "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  printf '%-28s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
+  printf '%-42s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'all runs: %.1f s, %d failed\n' "$total" "$failed"
