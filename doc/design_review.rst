@@ -128,9 +128,10 @@ Rows 14 to 19 are the faults that this reading showed.
        only by coming back through the opening, 4.4 mm of wire against the 3.2 mm that the clock
        section assumed; the northeast rows are 3.56 mm away at best.
      - high
-     - The builder inserts no delay buffers of its own. The timer balances the free register tree, each
-       gated branch and each SRAM clock pin after the tree is built, and the specification's clock
-       section takes 3.56 mm as the farthest sink. The insertion delay and skew are judged per stage.
+     - The tree is built and balanced on wire capacitance fitted to the extracted layout (the kit's
+       figure for Metal5 was half of it, so the builder padded branches against latencies that routing
+       did not give), and the specification's clock section takes 3.56 mm as the farthest sink. The
+       insertion delay and skew are judged at every stage, with the five earliest and latest sinks.
      - flow: ``5_cts_clock_tree.txt`` and ``*_clock_extremes.txt``; ``make check-clock-tree``
    * - 15
      - The opening's track count was wrong (2.08 tracks per um is one layer). Corrected, the 599.6 um
