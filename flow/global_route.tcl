@@ -29,6 +29,16 @@ tee -file $reports/6_grt_overflow.txt {global_route -congestion_iterations 100 -
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_mode func
+
+# Buffer clock pins whose slew is over the bound on global-route parasitics
+# This is the last change to the clock nets: the post-route stage leaves every clock wire as routed here.
+source flow/clock_repair.tcl
+set_propagated_clock [all_clocks]
+set slewed [buffer_clock_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]]
+set split [split_clock_fanout 8]
+puts "grt: $slewed clock nets buffered at their pins, $split clock nets split"
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 repair_design
@@ -37,8 +47,21 @@ hold_summary $reports/6_grt_hold.txt
 detailed_placement
 global_route -end_incremental
 
-# Protect long nets with diodes, then legalize again
+# Protect long nets with diodes and layer jumpers
 repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+
+# Repair slew, capacitance and setup again on the routes that the hold buffers and jumpers left
+# In run 012 the hold buffers and antenna jumpers left drivers with 4.1 ns of slew and took setup from -0.19 to
+# -0.60 ns after the first repair.
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_mode func
+repair_design
+repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
+hold_summary $reports/6_grt_hold.txt
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 # Fill the rows with plain fill cells, since decap cells break Metal1 spacing
