@@ -62,7 +62,8 @@ Outline and pins
 
 Every signal pin is 0.3 um wide and 1.0 um long, on Metal2 on the south and north edges and on Metal3 on
 the west and east edges, at a pitch of 3.84 um. Both clocks, both resets, scan and the AHB-Lite slave are
-placed at the southwest, the sample input at mid-height of the west edge, and the DAC bus of revision A
+placed at the southwest, the sample input on the west edge beside the estimator band (centred at a fifth
+of the edge's height), and the DAC bus of revision A
 in the upper half of the east edge.
 
 The tables below are generated from the database by the pin-order script, with the command
@@ -149,8 +150,9 @@ cross its stripes. The feed points assume horizontal straps every 150 um for eac
 quarter pitch above the core's south edge and ``VSS`` half a pitch above ``VDD`` (``STRAP_PITCH_UM`` in
 the Makefile, written out by ``scripts/power_sources.py``). A coarser pitch raises the block's drop. The
 3% limit per rail of the specification covers the whole path from your supply pads to the block's
-cells, so the drops of the two levels add. In run 010 the block's drop at this pitch was 0.17% (1.8 mV)
-of the slow corner's 1.08 V, which leaves 2.83% to your grid down to the strap crossings.
+cells, so the drops of the two levels add. The block takes half of it, 1.5% (16 mV of the slow corner's
+1.08 V) per rail, and your grid down to the strap crossings the other 1.5%. In run 010 the block's drop at
+this pitch was 0.17% (1.8 mV).
 
 Halos and keep-outs
 -------------------
