@@ -243,11 +243,18 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # Extra arguments to the command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
 SIGNOFF_WORK := $(BUILD)/signoff
-SIGNOFF_CHECKS := signoff-command check-clock-tree check-scan check-reset check-floorplan check-cases
-.PHONY: $(SIGNOFF_CHECKS) check-cases
+SIGNOFF_RUNS := signoff-command
+SIGNOFF_CHECKS := check-clock-tree check-scan check-reset check-floorplan check-cases
+.PHONY: $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) check-cases
 
+# The sign-off runs go side by side, each with its own output folder, and the project's checks follow
 signoff: gds power-sources views
 	@rm -rf $(SIGNOFF_WORK); mkdir -p $(SIGNOFF_WORK)
+	@for run in $(SIGNOFF_RUNS); do \
+	  ( if $(MAKE) --no-print-directory $$run > $(SIGNOFF_WORK)/$$run.log 2>&1; then echo "PASS $$run"; \
+	    else echo "FAIL $$run (see $(SIGNOFF_WORK)/$$run.log)"; fi > $(SIGNOFF_WORK)/$$run.result ) & \
+	done; wait
+	@cat $(SIGNOFF_RUNS:%=$(SIGNOFF_WORK)/%.result) | tee $(SIGNOFF_WORK)/summary.txt
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_WORK)/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check (see $(SIGNOFF_WORK)/$$check.log)"; fi | tee -a $(SIGNOFF_WORK)/summary.txt; \
