@@ -36,6 +36,16 @@ delay_early_gates
 detailed_placement
 global_connect
 
+# Buffer clock pins whose slew is over the bound, the last change to the clock nets
+# The post-route stage leaves every clock wire as routed. At global route the tool's insert_buffer crashed in
+# the legalizer (run 012), so this is done here on placement estimates.
+estimate_parasitics -placement
+set slewed [buffer_clock_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]]
+set split [split_clock_fanout 8]
+puts "cts: $slewed clock nets buffered at their pins, $split clock nets split"
+detailed_placement
+global_connect
+
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 source flow/flow_sdc.tcl

@@ -30,15 +30,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_mode func
 
-# Buffer clock pins whose slew is over the bound on global-route parasitics
-# This is the last change to the clock nets: the post-route stage leaves every clock wire as routed here.
-source flow/clock_repair.tcl
-set_propagated_clock [all_clocks]
-set slewed [buffer_clock_pins [slow_clock_pins [setting eco clock_pin_slew_ns]]]
-set split [split_clock_fanout 8]
-puts "grt: $slewed clock nets buffered at their pins, $split clock nets split"
-estimate_parasitics -global_routing
-
 repair_design
 repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 repair_design
