@@ -29,7 +29,6 @@ tee -file $reports/6_grt_overflow.txt {global_route -congestion_iterations 100 -
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_mode func
-
 repair_design
 repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 repair_design
