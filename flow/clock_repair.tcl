@@ -154,3 +154,79 @@ proc buffer_clock_pins {by_net} {
   }
   return [dict size $by_net]
 }
+
+# Return the y that divides the two logic bands: the middle of the macro row above the south row
+proc band_divide {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set lowest {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > [$core yMin]} {
+      if {$lowest eq "" || [$box yMin] < [lindex $lowest 0]} {
+        set lowest [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return [expr {([lindex $lowest 0] + [lindex $lowest 1]) / 2}]
+}
+
+# Give each logic band its own clk_smp branch, rooted at the west opening
+# No vertical layer crosses the middle row, so a tree that joins sinks of both bands below its root is routed
+# through the west opening at every such join (run 012: 3.7 ns insertion and 1.4 ns skew routed, against 2.3 and
+# 0.3 ns estimated). The builder then makes one tree for each band.
+proc split_clock_bands {} {
+  set divide [band_divide]
+  set low {}
+  set high {}
+  foreach pin [get_pins -of_objects [get_nets clk_smp] -filter "direction == input"] {
+    set inst [db_inst [get_cells -of_objects $pin]]
+    if {[lindex [$inst getLocation] 1] < $divide} {
+      lappend low $pin
+    } else {
+      lappend high $pin
+    }
+  }
+  set opening_x [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]] + 150.0}]
+  set divide_um [ord::dbu_to_microns $divide]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $low -location [list $opening_x [expr {$divide_um - 150.0}]] \
+    -buffer_name clock_band_estimator -net_name clock_band_estimator_net
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $high -location [list $opening_x [expr {$divide_um + 150.0}]] \
+    -buffer_name clock_band_main -net_name clock_band_main_net
+  puts "clock_repair: clk_smp split at y = $divide_um um, [llength $low] loads in the estimator band, [llength $high] in the main band"
+}
+
+# Delay the earlier band's branch to the mean arrival of the later one
+proc balance_clock_bands {} {
+  set means {}
+  foreach cell [get_cells -quiet clock_band_*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set sinks [registers_behind [get_nets -of_objects $output] 0]
+    dict set means [get_full_name $cell] [list [mean_latency $sinks] $sinks]
+  }
+  set target 0.0
+  dict for {name entry} $means {
+    set target [expr {max($target, [lindex $entry 0])}]
+  }
+  dict for {name entry} $means {
+    lassign $entry mean sinks
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set location [inst_location [db_inst [get_cells $name]]]
+    set step 0.1
+    set added 0
+    while {$target - $mean > $step / 2 && $added < 16} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location $location \
+        -buffer_name clock_delay -net_name clock_delay_net
+      estimate_parasitics -placement
+      set before $mean
+      set mean [mean_latency $sinks]
+      set step [expr {max($mean - $before, 0.02)}]
+      incr added
+    }
+    puts [format "clock_repair: %s: %d registers at %.3f ns after %d delay cells (target %.3f)" $name \
+      [llength $sinks] $mean $added $target]
+  }
+}
