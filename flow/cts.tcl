@@ -17,9 +17,7 @@ set_routing_layers -signal [setting routing min_layer]-[setting routing max_laye
 # no layout for its inverter when two corners are loaded (CTS-0118). The builder counts the SRAMs' own clock
 # insertion delay and pads the register tree to match, about 0.8 ns of delay buffers at its root. This is kept,
 # because -no_insertion_delay left the gated branches up to 1.4 ns behind the free registers.
-source flow/clock_repair.tcl
 estimate_parasitics -placement
-split_clock_bands
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 250 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
@@ -28,12 +26,12 @@ global_connect
 
 # Split clock nets over the kit's fanout limit
 # The builder's root buffer for hclk drove 16 loads (run 007), and sign-off holds clock nets to the limit too.
+source flow/clock_repair.tcl
 split_clock_fanout 8
 
 # Time the built tree and delay each gated branch to the mean arrival of the free registers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_clock_bands
 delay_early_gates
 detailed_placement
 global_connect
