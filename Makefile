@@ -144,6 +144,20 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/eco.stamp
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(BUILD)/final/$(TOP).def $@ $(call logged,7_gds)
 
+# Revision B: the DAC bus on the north edge, an ECO on revision A's final database, then its parasitics and GDS
+REVB := $(BUILD)/revb
+.PHONY: revb
+
+revb: $(REVB)/$(TOP).gds
+
+$(REVB)/$(TOP).odb: $(BUILD)/final/$(TOP).odb eco/revb.tcl eco/revb_dac_pins.txt constraints/func_revb.sdc \
+  $(FLOW_COMMON) flow/signoff_corners.tcl flow/extract.tcl | $(LOGS)
+	$(RUN_OPENROAD) eco/revb.tcl $(call logged,revb_1_eco)
+	ODB=$@ SPEF=$(REVB)/$(TOP).spef $(RUN_OPENROAD) flow/extract.tcl $(call logged,revb_2_extract)
+
+$(REVB)/$(TOP).gds: $(REVB)/$(TOP).odb scripts/stream_gds.py
+	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(REVB)/$(TOP).def $@ $(call logged,revb_3_gds)
+
 # IR-drop feed points where the top's TopMetal2 straps cross the TopMetal1 stripes
 POWER_SOURCES := signoff/$(TOP)_power.toml
 STRAP_PITCH_UM ?= 150
@@ -156,10 +170,11 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # Extra arguments to the command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
 SIGNOFF_WORK := $(BUILD)/signoff
-SIGNOFF_CHECKS := signoff-command check-clock-tree check-scan check-reset check-floorplan check-cases
+SIGNOFF_CHECKS := signoff-command signoff-revb check-clock-tree check-scan check-reset check-floorplan check-cases \
+  check-revb-latency check-revb-port-flops check-revb-pins check-revb-clock-tree check-revb-cases
 .PHONY: $(SIGNOFF_CHECKS) check-cases
 
-signoff: gds power-sources
+signoff: gds power-sources revb
 	@rm -rf $(SIGNOFF_WORK); mkdir -p $(SIGNOFF_WORK)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_WORK)/$$check.log 2>&1; then echo "PASS $$check"; \
@@ -197,6 +212,48 @@ check-cases:
 	$(PYTHON) scripts/check_reset.py --sequence tests/cases/reset_without_hresetn.txt --work $(BUILD)/cases/reset \
 	  > $(LOGS)/case_reset.log 2>&1; test $$? -eq 1
 	grep "FAIL .* unknown control outputs" $(LOGS)/case_reset.log
+
+# Revision B's sign-off, and the checks of its frozen clock tree, port flops and pins
+REVB_SIGNOFF_OUT ?= build/signoff/$(TOP)_revb
+CHECK_REVB = $(RUN_ODB_PYTHON) scripts/check_revb.py
+
+signoff-revb:
+	signoff run signoff/$(TOP)_revb.toml -D build=$(BUILD) --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
+
+check-revb-latency:
+	$(PYTHON) scripts/check_clock_latency.py --reference-odb $(BUILD)/final/$(TOP).odb --reference-spef $(BUILD)/7_final.spef \
+	  --odb $(REVB)/$(TOP).odb --spef $(REVB)/$(TOP).spef --sdc constraints/func.sdc --sdc constraints/func_revb.sdc \
+	  --work $(SIGNOFF_WORK)/revb_latency --openroad $(OPENROAD) --threads $(THREADS)
+
+check-revb-port-flops:
+	$(CHECK_REVB) port-flops $(BUILD)/final/$(TOP).odb $(REVB)/$(TOP).odb
+	$(PYTHON) scripts/check_scan.py --netlist $(REVB)/$(TOP).v --chains $(REPORTS)/scan_chains.json --expect-chains 8 \
+	  --work $(SIGNOFF_WORK)/revb_scan
+
+check-revb-pins:
+	$(CHECK_REVB) pins $(BUILD)/final/$(TOP).odb $(REVB)/$(TOP).odb
+
+check-revb-clock-tree:
+	$(PYTHON) scripts/check_clock_tree.py --odb $(REVB)/$(TOP).odb --parasitics $(REVB_SIGNOFF_OUT)/parasitics \
+	  --mode func=constraints/func_revb.sdc --mode shift=constraints/shift.sdc --work $(SIGNOFF_WORK)/revb_clock_tree \
+	  --openroad $(OPENROAD) --threads $(THREADS)
+
+# Revision B's checks, each on its bad input; a late clock tree is check-cases' own
+check-revb-cases:
+	@echo "check-revb-cases: a shifted clock sink must fail"
+	$(PYTHON) scripts/check_clock_latency.py --records tests/cases/clock_latency_reference.txt \
+	  tests/cases/clock_latency_shifted.txt > $(LOGS)/case_revb_latency.log 2>&1; test $$? -eq 1
+	grep "FAIL records: u_combiner.dac_valid/CLK moved by 20.0 ps" $(LOGS)/case_revb_latency.log
+	@echo "check-revb-cases: swapped DAC pins must fail"
+	$(RUN_OPENROAD) tests/cases/dac_pins_swapped.tcl > $(LOGS)/case_revb_pins.log 2>&1
+	$(CHECK_REVB) pins $(BUILD)/final/$(TOP).odb $(BUILD)/cases/dac_pins_swapped.odb >> $(LOGS)/case_revb_pins.log 2>&1; \
+	  test $$? -eq 1
+	grep "FAIL pin dac_iq\[1\]: next east of dac_iq\[0\]" $(LOGS)/case_revb_pins.log
+	@echo "check-revb-cases: a port flop off its clock leaf must fail"
+	$(RUN_OPENROAD) tests/cases/port_flop_off_leaf.tcl > $(LOGS)/case_revb_flops.log 2>&1
+	$(CHECK_REVB) port-flops $(BUILD)/final/$(TOP).odb $(BUILD)/cases/port_flop_off_leaf.odb \
+	  >> $(LOGS)/case_revb_flops.log 2>&1; test $$? -eq 1
+	grep "FAIL flop .*: on its clock leaf: case_clock" $(LOGS)/case_revb_flops.log
 
 # Floorplan and scan check, and its bad inputs
 CHECK_FLOORPLAN = $(RUN_ODB_PYTHON) scripts/check_floorplan.py

@@ -22,6 +22,10 @@ Views
      - ``build/rengo_ire/final/rengo_ire.gds``
    * - Constraints by mode
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
+   * - Revision B netlist, DEF, database, GDS and SPEF by corner
+     - ``build/rengo_ire/revb/`` (``make revb``)
+   * - Revision B constraints
+     - ``constraints/func_revb.sdc``, ``constraints/shift.sdc``
 
 Outline and pins
 ----------------
@@ -55,6 +59,19 @@ and Metal3 (west and east edges), 0.3 um wide, at a pitch of 3.84 um.
 
 The north edge from x = 1,780 um to the east corner carries no pin and no block-level route that a
 later revision needs, so that the DAC bus can move there.
+
+Revision B pins
+---------------
+
+Revision B moves ``dac_iq`` and ``dac_valid`` to the north edge, east of x = 1,780 um, on Metal2 at the
+same 3.84 um pitch. Every other pin stays where revision A has it. The pins are centered on the DAC
+output registers and run west to east in this order, which ``eco/revb_dac_pins.txt`` holds:
+
+.. literalinclude:: ../eco/revb_dac_pins.txt
+   :lines: 2-
+
+In revision B they are timed with an output delay of 3.6 ns, and the sample inputs with an input delay
+of 3.2 ns, both from the mean clock arrival. The shift mode is the same in both revisions.
 
 Clocks and resets
 -----------------
