@@ -75,12 +75,6 @@ set first [expr {min(max($centre - $span / 2, $west_limit), $east_limit - $span)
 puts [format "revb: %d DAC registers centred at x = %.1f um, pins from %.1f to %.1f um" \
   [llength $registers] $centre $first [expr {$first + $span}]]
 
-# Start the incremental global route, which reroutes only the nets that the edits touch
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
-
 # Move the DAC pins to the north edge on the vertical pin layer
 suppress_message PPL 70
 set top [expr {[$die yMax] / double($dbu)}]
@@ -223,9 +217,30 @@ unset_dont_touch [get_cells *]
 legalize $block before
 port_slacks "port slack after repair"
 
-# Remove the wires of nets whose pins changed or moved
+# Record the clock nets' wires, to count those that the detailed router changes
+proc wire_state {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}]
+}
+foreach name $clock_nets {
+  set clock_wires($name) [wire_state [$block findNet $name]]
+}
+
+# Remove the wires of nets whose pins changed or moved, and of the clock trunk
+# The detailed router rips up the wires of nets with a non-default rule that it did not route in the same session,
+# and having no guides for them it leaves them open: in a first trial 123 trunk nets were left open and every sink's
+# latency moved by up to 0.87 ns. So the trunk is routed afresh, as revision A's post-route stage does. No trunk
+# net's pins or cells change.
 set rerouted {}
+set trunk {}
 foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend trunk [$net getName]
+    continue
+  }
   set name [$net getName]
   if {[$net isSpecial]} {
     continue
@@ -249,17 +264,31 @@ foreach net [$block getNets] {
     lappend rerouted $name
   }
 }
-puts "revb: [llength $rerouted] nets to route"
+puts "revb: [llength $rerouted] changed nets and [llength $trunk] trunk nets to route"
 
-# Route the changed nets globally, then in detail
-global_route -end_incremental
+# Route the changed nets and the trunk globally, then in detail
+# The global router keeps the wires of every other net and routes only the nets without them. An incremental
+# global route would miss the trunk, whose pins did not change.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 100
+
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set clock_changed 0
+foreach name $clock_nets {
+  if {$clock_wires($name) ne [wire_state [$block findNet $name]]} {
+    incr clock_changed
+    puts "revb: clock net $name was routed again"
+  }
+}
+puts "revb: $clock_changed clock nets changed by the detailed router"
 
 # Check the rerouted nets for antennas
 # repair_antennas is not used, because it would also change revision A's nets, clock nets among them.
 set antenna_nets 0
-foreach name $rerouted {
+foreach name [concat $rerouted $trunk] {
   if {[check_antennas -net $name] > 0} {
     incr antenna_nets
     puts "revb: $name breaks the antenna rules"
@@ -294,6 +323,8 @@ puts $handle "cells_added $added"
 puts $handle "cells_moved $moved"
 puts $handle "cells_resized $resized"
 puts $handle "nets_rerouted [llength $rerouted]"
+puts $handle "trunk_nets_rerouted [llength $trunk]"
+puts $handle "clock_nets_changed $clock_changed"
 puts $handle "fill_removed $removed"
 close $handle
 puts [exec cat $reports/eco_summary.txt]
