@@ -14,8 +14,14 @@ registers and tables over AHB-Lite. The specification is in `doc/` (start with
 
 The block is **not signed off**. Run 010 is `make signoff` from a clean checkout of commit dfb87f9, the
 whole flow to GDS followed by the whole `signoff run` (with `--record`) and the project's own checks. Its
-verdict is SIGNOFF FAIL (exit 1). Every failing item stands in `signoff/pending` with its figure and cause. Revision B
-is not started.
+verdict is SIGNOFF FAIL (exit 1). Every failing item stands in `signoff/pending` with its figure and cause.
+
+Revision B (the DAC bus on the north edge, `make revb`) is an ECO on revision A's final database with its
+own sign-off configuration, `signoff/rengo_ire_revb.toml`. On run 010's database it adds 33 port buffers and
+moves no cell, and its port budgets are met (DAC output +2.00 ns at 3.6 ns, sample input +1.93 ns at 3.2 ns,
+slow corner). It is not signed off either: besides revision A's open items, the clock trunk that the ECO
+routes again moves clk_smp sink latencies by up to 153 ps and leaves 12 hold misses of -0.028 ns at the fast
+corner (run 011).
 
 **RTL freeze** is declared at commit dfb87f9: the RTL is that of commit a86b3c1, unchanged since, and the
 outline is fixed in `flow/outline.toml` (die 2,234.4 x 1,398.6 um, 3,125,032 um2). RTL changes from here
@@ -72,7 +78,8 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks (1:56:32 at 8 threads in run 010); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make revb` | Revision B from revision A's final database into `build/rengo_ire/revb/` (database, DEF, netlist, GDS, SPEF by corner) |
+| `make signoff` | Everything from a clean checkout to GDS, revision B included, then `signoff run` on both revisions and the project's own checks (1:56:32 at 8 threads in run 010, before revision B); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `bash tests/run_bench.sh` | The eleven bench runs in Verilator, for quick use |
 | `python3 model/gen_cases.py` | Regenerates the bench's vectors in `tests/cases/` from the reference model |
 
