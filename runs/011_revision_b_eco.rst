@@ -31,9 +31,9 @@ route, as revision A's post-route stage does. No trunk net's pins or cells chang
    * - Cells added, moved, resized
      -
      - 33, 0, 0
-   * - Nets routed again
+   * - Nets routed again (the ECO; sign-off's nets_rerouted)
      -
-     - 66 changed, 161 trunk
+     - 66 changed and 161 trunk; 151
    * - clk_smp insertion, skew (slow)
      - 2.977, 0.643 ns
      - 2.983, 0.648 ns
@@ -47,7 +47,7 @@ route, as revision A's post-route stage does. No trunk net's pins or cells chang
      - +0.005 ns
      - -0.028 ns, 12 endpoints
    * - DAC output slack (slow, budget 3.6 ns)
-     - 
+     -
      - +2.00 ns
    * - Sample input slack (slow, budget 3.2 ns)
      -
@@ -55,16 +55,19 @@ route, as revision A's post-route stage does. No trunk net's pins or cells chang
    * - Antenna nets over
      - 1
      - 2
-   * - ``make revb`` wall time
+   * - ``make revb``, ``make signoff-revb`` wall time (4 threads)
      -
-     - 13 min 47 s
+     - 13 min 47 s, 48 min 15 s
 
 What passes and what does not
 -----------------------------
 
-Sign-off passes lock, design, size, structure, equivalence with revision A's synthesized netlist, crossings,
+Sign-off (``build/signoff/rengo_ire_revb/report.json``, run with ``--record``): SIGNOFF FAIL, 27 checks
+passed. It passes lock, design, size, structure, equivalence with revision A's synthesized netlist, crossings,
 placement, the frozen table (clock tree, placement, pins, outline and logic, with only the DAC pins
-excepted), bench, grid, parasitics and corners. Slack, electrical and antenna fail, each listed in
+excepted), bench, gate simulation, coverage, mutants, rtl, grid, parasitics, corners, constraints, clocks
+(port skew 0.299 ns), power, IR drop, routing, DRC, LVS and the goals (cells added and moved are 0.05% of
+revision A's 70,971 placed cells, against 4%). Slack, electrical and antenna fail, each listed in
 ``signoff/pending``. The project's checks: ``check-revb-pins`` and ``check-revb-port-flops`` (59 port flops,
 none moved, every chain shifting in the scan simulation) pass; ``check-revb-latency`` and
 ``check-revb-clock-tree`` fail on the trunk; ``check-revb-cases`` passes.

@@ -18,3 +18,4 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    008_post_route_repair, eco, -1.130, , , , -0.168, , , 
    009_four_bank_north_row, signoff, -2.952, -156.1, , , -0.291, 0, 0, 1.133
    010_keepout_and_release_flow, signoff, -1.028, -19.4, 3.030, 0.0, 0.005, 0, 0, 1.081
+   011_revision_b_eco, signoff, -1.027, -19.4, , , -0.028, , 0, 
