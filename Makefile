@@ -144,6 +144,20 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/eco.stamp
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(BUILD)/final/$(TOP).def $@ $(call logged,7_gds)
 
+# Revision B: the DAC bus on the north edge, an ECO on revision A's final database, then its parasitics and GDS
+REVB := $(BUILD)/revb
+.PHONY: revb
+
+revb: $(REVB)/$(TOP).gds
+
+$(REVB)/$(TOP).odb: $(BUILD)/final/$(TOP).odb eco/revb.tcl eco/revb_dac_pins.txt constraints/func_revb.sdc \
+  $(FLOW_COMMON) flow/signoff_corners.tcl flow/extract.tcl | $(LOGS)
+	$(RUN_OPENROAD) eco/revb.tcl $(call logged,revb_1_eco)
+	ODB=$@ SPEF=$(REVB)/$(TOP).spef $(RUN_OPENROAD) flow/extract.tcl $(call logged,revb_2_extract)
+
+$(REVB)/$(TOP).gds: $(REVB)/$(TOP).odb scripts/stream_gds.py
+	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(REVB)/$(TOP).def $@ $(call logged,revb_3_gds)
+
 # IR-drop feed points where the top's TopMetal2 straps cross the TopMetal1 stripes
 POWER_SOURCES := signoff/$(TOP)_power.toml
 STRAP_PITCH_UM ?= 150
@@ -167,15 +181,14 @@ VIEW_FILES = $(addprefix $(VIEW_OUT)/,$(TOP).gds $(TOP).lef $(TOP).v func.sdc sh
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(TOP)_$(corner).lib $(VIEW_OUT)/$(TOP)_$(corner).spef)
 
 # Revision B's database and its own functional constraints, from make revb
-REVB ?=
-REVB_BUILD ?= $(BUILD)/revb
-REVB_FUNC_SDC ?= constraints/revb_func.sdc
+REVB_BUILD := $(REVB)
+REVB_FUNC_SDC := constraints/func_revb.sdc
 REVB_VIEW = VIEW_REVISION=B VIEW_DB=$(REVB_BUILD)/$(TOP).odb VIEW_GDS=$(REVB_BUILD)/$(TOP).gds \
-  VIEW_NETLIST=$(REVB_BUILD)/$(TOP).v VIEW_SPEF=$(REVB_BUILD)/7_final.spef VIEW_FUNC_SDC=$(REVB_FUNC_SDC)
+  VIEW_NETLIST=$(REVB_BUILD)/$(TOP).v VIEW_SPEF=$(REVB_BUILD)/$(TOP).spef VIEW_FUNC_SDC=$(REVB_FUNC_SDC)
 
 .PHONY: views view-set integration-doc
 
-views: gds $(if $(REVB),revb)
+views: gds revb
 	$(MAKE) --no-print-directory view-set
 	@if [ -e $(REVB_BUILD)/$(TOP).odb ]; then \
 	  $(MAKE) --no-print-directory view-set $(REVB_VIEW); \
@@ -243,12 +256,13 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # Extra arguments to the command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
 SIGNOFF_WORK := $(BUILD)/signoff
-SIGNOFF_RUNS := signoff-command
-SIGNOFF_CHECKS := check-clock-tree check-scan check-reset check-floorplan check-cases
+SIGNOFF_RUNS := signoff-command signoff-revb
+SIGNOFF_CHECKS := check-clock-tree check-scan check-reset check-floorplan check-cases \
+  check-revb-latency check-revb-port-flops check-revb-pins check-revb-clock-tree check-revb-cases
 .PHONY: $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) check-cases
 
 # The sign-off runs go side by side, each with its own output folder, and the project's checks follow
-signoff: gds power-sources views
+signoff: gds power-sources revb views
 	@rm -rf $(SIGNOFF_WORK); mkdir -p $(SIGNOFF_WORK)
 	@for run in $(SIGNOFF_RUNS); do \
 	  ( if $(MAKE) --no-print-directory $$run > $(SIGNOFF_WORK)/$$run.log 2>&1; then echo "PASS $$run"; \
@@ -308,6 +322,48 @@ bench-cases: | $(LOGS)
 	  > $(LOGS)/case_returned_view.log 2>&1; test $$? -eq 1
 	grep "FAIL" $(LOGS)/case_returned_view.log
 	grep -m 3 "MISMATCH .* in the first cycle after hresetn got ERROR" $(BENCH_CASE_LOG)
+
+# Revision B's sign-off, and the checks of its frozen clock tree, port flops and pins
+REVB_SIGNOFF_OUT ?= build/signoff/$(TOP)_revb
+CHECK_REVB = $(RUN_ODB_PYTHON) scripts/check_revb.py
+
+signoff-revb:
+	signoff run signoff/$(TOP)_revb.toml -D build=$(BUILD) --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
+
+check-revb-latency:
+	$(PYTHON) scripts/check_clock_latency.py --reference-odb $(BUILD)/final/$(TOP).odb --reference-spef $(BUILD)/7_final.spef \
+	  --odb $(REVB)/$(TOP).odb --spef $(REVB)/$(TOP).spef --sdc constraints/func.sdc --sdc constraints/func_revb.sdc \
+	  --work $(SIGNOFF_WORK)/revb_latency --openroad $(OPENROAD) --threads $(THREADS)
+
+check-revb-port-flops:
+	$(CHECK_REVB) port-flops $(BUILD)/final/$(TOP).odb $(REVB)/$(TOP).odb
+	$(PYTHON) scripts/check_scan.py --netlist $(REVB)/$(TOP).v --chains $(REPORTS)/scan_chains.json --expect-chains 8 \
+	  --work $(SIGNOFF_WORK)/revb_scan
+
+check-revb-pins:
+	$(CHECK_REVB) pins $(BUILD)/final/$(TOP).odb $(REVB)/$(TOP).odb
+
+check-revb-clock-tree:
+	$(PYTHON) scripts/check_clock_tree.py --odb $(REVB)/$(TOP).odb --parasitics $(REVB_SIGNOFF_OUT)/parasitics \
+	  --mode func=constraints/func_revb.sdc --mode shift=constraints/shift.sdc --work $(SIGNOFF_WORK)/revb_clock_tree \
+	  --openroad $(OPENROAD) --threads $(THREADS)
+
+# Revision B's checks, each on its bad input; a late clock tree is check-cases' own
+check-revb-cases:
+	@echo "check-revb-cases: a shifted clock sink must fail"
+	$(PYTHON) scripts/check_clock_latency.py --records tests/cases/clock_latency_reference.txt \
+	  tests/cases/clock_latency_shifted.txt > $(LOGS)/case_revb_latency.log 2>&1; test $$? -eq 1
+	grep "FAIL records: u_combiner.dac_valid/CLK moved by 20.0 ps" $(LOGS)/case_revb_latency.log
+	@echo "check-revb-cases: swapped DAC pins must fail"
+	$(RUN_OPENROAD) tests/cases/dac_pins_swapped.tcl > $(LOGS)/case_revb_pins.log 2>&1
+	$(CHECK_REVB) pins $(BUILD)/final/$(TOP).odb $(BUILD)/cases/dac_pins_swapped.odb >> $(LOGS)/case_revb_pins.log 2>&1; \
+	  test $$? -eq 1
+	grep "FAIL pin dac_iq\[1\]: next east of dac_iq\[0\]" $(LOGS)/case_revb_pins.log
+	@echo "check-revb-cases: a port flop off its clock leaf must fail"
+	$(RUN_OPENROAD) tests/cases/port_flop_off_leaf.tcl > $(LOGS)/case_revb_flops.log 2>&1
+	$(CHECK_REVB) port-flops $(BUILD)/final/$(TOP).odb $(BUILD)/cases/port_flop_off_leaf.odb \
+	  >> $(LOGS)/case_revb_flops.log 2>&1; test $$? -eq 1
+	grep "FAIL flop .*: on its clock leaf: case_clock" $(LOGS)/case_revb_flops.log
 
 # Floorplan and scan check, and its bad inputs
 CHECK_FLOORPLAN = $(RUN_ODB_PYTHON) scripts/check_floorplan.py

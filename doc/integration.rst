@@ -49,9 +49,10 @@ The pin order file is written from the database by ``scripts/pin_order.py``, whi
 second time to compare the file, the abstract and the three timing models with the database (pins,
 edges, order, positions, layers, directions and supply stripes). ``make views`` stops on any difference.
 
-The constraint files source the sign-off environment's clock-arrival helper, which places each port
-budget at the mean clock arrival of the block's registers (section Port budgets). Outside that
-environment you need the timing models and the tables below, not the SDC.
+The project's constraint files compute each port budget from the mean clock arrival of the block's
+registers (section Port budgets) with a helper of the sign-off environment. The constraint files among
+the views are written by the timer from them on the final layout, with each budget referred to a
+register clock pin, so they need no helper.
 
 The abstract carries no antenna figures, so a net that enters the block can break the antenna rule in
 your GDS while your router's own check passes. Place an ``sg13g2_antennanp`` beside each of the block's
@@ -136,6 +137,36 @@ In scan shift mode every port has [0, 10] ns on a 40 ns clock. ``rst_smp_n`` is 
 bounded to one ``clk_smp`` period (7.143 ns) into its synchronizer, with no hold check. Every port is
 judged with an ``sg13g2_buf_4`` driver and a 20 fF load. Sign-off holds the port registers within 300 ps
 of the mean arrival, and the Offset column above gives where they lie.
+
+The north edge from x = 1,780 um to the east corner carries no pin and no block-level route that a
+later revision needs, so that the DAC bus can move there.
+
+Revision B pins
+---------------
+
+Revision B moves ``dac_iq`` and ``dac_valid`` to the north edge, east of x = 1,780 um, on Metal2 at the
+same 3.84 um pitch. Every other pin stays where revision A has it. The pins are centered on the DAC
+output registers and run west to east in this order, which ``eco/revb_dac_pins.txt`` holds:
+
+.. literalinclude:: ../eco/revb_dac_pins.txt
+   :lines: 2-
+
+On run 010's layout they lie from x = 2,087.5 um (``dac_valid``) to x = 2,210.4 um (``dac_iq[31]``).
+Each port has a x4 buffer halfway between revision A's port buffer and its pin.
+
+In revision B they are timed with an output delay of 3.6 ns, and the sample inputs with an input delay
+of 3.2 ns, both from the mean clock arrival. The shift mode is the same in both revisions.
+
+Clocks and resets
+-----------------
+
+Both clocks enter at the southwest corner, from the chip's clock block, and are asynchronous to each
+other. The block's own tree is to add at most 3.0 ns of insertion delay in each domain at the slow
+corner; the layout of run 010 does not meet that yet for ``clk_smp`` (see the README), while ``hclk``
+takes about 0.5 ns.
+Port budgets count from the mean clock arrival at the registers, so the top should balance its clock
+to the block's pin with that insertion in mind. ``hresetn`` must be released in step with ``hclk``, as
+AHB-Lite requires; it is timed as an AHB input at 4.5 ns. ``rst_smp_n`` may come from any source.
 
 Power
 -----
