@@ -226,20 +226,15 @@ foreach name $clock_nets {
   set clock_wires($name) [wire_state [$block findNet $name]]
 }
 
-# Remove the wires of nets whose pins changed or moved, and of the clock trunk
-# The detailed router rips up the wires of nets with a non-default rule that it did not route in the same session,
-# and having no guides for them it leaves them open: in a first trial 123 trunk nets were left open and every sink's
-# latency moved by up to 0.87 ns. So the trunk is routed afresh, as revision A's post-route stage does. No trunk
-# net's pins or cells change.
+# Remove the wires of nets whose pins changed or moved
+# The detailed router rips up the wires of nets with a non-default rule that it did not route in the same session
+# and leaves them open (run 014: 123 trunk nets of run 010's layout), so revision A routes no net with one, and a
+# net that has one stops the ECO.
 set rerouted {}
 set trunk {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend trunk [$net getName]
-    continue
+    error "revb: [$net getName] has a non-default rule, which the detailed router would leave open"
   }
   set name [$net getName]
   if {[$net isSpecial]} {
@@ -266,9 +261,8 @@ foreach net [$block getNets] {
 }
 puts "revb: [llength $rerouted] changed nets and [llength $trunk] trunk nets to route"
 
-# Route the changed nets and the trunk globally, then in detail
-# The global router keeps the wires of every other net and routes only the nets without them. An incremental
-# global route would miss the trunk, whose pins did not change.
+# Route the changed nets globally, then in detail
+# The global router keeps the wires of every other net and routes only the nets without them.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
