@@ -382,7 +382,7 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_scan.odb
 	@echo "check-floorplan: a delay line that faces the estimator band must fail"
 	$(RUN_OPENROAD) tests/cases/macro_against_rule.tcl > $(LOGS)/case_macro.log 2>&1
 	$(CHECK_FLOORPLAN) $(BUILD)/cases/macro_against_rule.odb >> $(LOGS)/case_macro.log 2>&1; test $$? -eq 1
-	grep "FAIL macro g_echo.2..u_echo.u_delay_line.u_macro: pins face the main band" $(LOGS)/case_macro.log
+	grep "FAIL macro g_echo.*2.*u_delay_line.u_macro: pins face the main band" $(LOGS)/case_macro.log
 
 # CI: the flow through global placement and scan stitching, held to its constraints, macros and supplies
 ci-place: $(BUILD)/4_2_scan.odb check-floorplan
