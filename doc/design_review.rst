@@ -128,11 +128,12 @@ Rows 14 to 19 are the faults that this reading showed.
        only by coming back through the opening, 4.4 mm of wire against the 3.2 mm that the clock
        section assumed; the northeast rows are 3.56 mm away at best.
      - high
-     - The tree is built and balanced on wire capacitance fitted to the extracted layout (the kit's
-       figure for Metal5 was half of it, so the builder padded branches against latencies that routing
-       did not give), and the specification's clock section takes 3.56 mm as the farthest sink. The
-       insertion delay and skew are judged at every stage, with the five earliest and latest sinks.
-     - flow: ``5_cts_clock_tree.txt`` and ``*_clock_extremes.txt``; ``make check-clock-tree``
+     - Open. The tree is built on wire capacitance fitted to the extracted layout and the clock section
+       takes 3.56 mm as the farthest sink, but the builder's single tree still joins sinks across the middle
+       row (run 012: two such nets add 1.2 ns). A branch for each band, tried three ways, did not build a
+       usable tree (run 013). A tree for each band with its own trunk is the next step.
+     - flow: ``*_clock_tree.txt`` and ``*_clock_extremes.txt``; ``make check-clock-tree``; runs 012, 013,
+       015
    * - 15
      - The opening's track count was wrong (2.08 tracks per um is one layer). Corrected, the 599.6 um
        opening gives 1,499 vertical tracks after the router's reservations for about 1,300 crossing
