@@ -148,8 +148,7 @@ Rows 14 to 19 are the faults that this reading showed.
        register for the four capture banks, which span 1.7 mm, would not fit.
      - medium
      - None needed in the RTL: each SRAM wrapper registers its read data beside the macro
-       (``u_ram.rdata``) before any multiplexer. Each SRAM clock pin is set to the earliest register
-       arrival, which gives the read path the tree's spread as margin.
+       (``u_ram.rdata``) before any multiplexer.
      - flow: ``*_sram_read.txt``; sign-off timing
    * - 17
      - The sample input pins were centred at mid-height, in the span of the main band and 230 um above
