@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder, on the RTL named in its record. Slack is in
+Each row is one run of the flow, on the RTL named in its record, which also says whether its build folder
+started empty (runs 011, 012 and 015 are development builds, stage by stage). Slack is in
 ns at the slow corner for setup and the fast corner for hold, with ideal clocks before the clock tree.
 Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay empty until routing.
 
@@ -19,3 +20,6 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    009_four_bank_north_row, signoff, -2.952, -156.1, , , -0.291, 0, 0, 1.133
    010_keepout_and_release_flow, signoff, -1.028, -19.4, 3.030, 0.0, 0.005, 0, 0, 1.081
    014_revision_b_eco_on_run_010, signoff, -1.027, -19.4, , , -0.028, , 0, 
+   011_data_flow_floorplan, route, -1.673, -32.8, 3.173, 0.0, -0.085, 0, , 1.083
+   012_fitted_wire_model, route, -0.859, -26.4, 3.002, 0.0, -0.284, 0, , 1.087
+   015_two_round_global_route, eco, -0.530, -10.3, 2.950, 0.0, 0.096, 0, , 1.093
