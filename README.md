@@ -8,63 +8,62 @@ copies, and the sum leaves on a 32-bit DAC bus at one complex sample per cycle. 
 registers and tables over AHB-Lite. The specification is in `doc/` (start with
 `doc/specification.rst` and `doc/interface.rst`).
 
-![Routed layout, run 010](runs/images/routed.png)
+![Routed layout, run 015](runs/images/routed_015.png)
 
 ## Status
 
-The block is **not signed off**. Run 010 is `make signoff` from a clean checkout of commit dfb87f9, the
-whole flow to GDS followed by the whole `signoff run` (with `--record`) and the project's own checks. Its
-verdict is SIGNOFF FAIL (exit 1). Every failing item stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**, and release 1.0 is not declared. The figures below come from run 015, a
+development build of the current flow (scripts of commit 15b40b0, stage by stage), with both sign-off runs
+started on it; at this commit revision A's sign-off had passed every check that had finished except the
+clock-pin slew, and its timing, electrical and DRC checks were still running. Run 016 is the clean build:
+`make gds power-sources` in a fresh clone of commit 15b40b0 rebuilt revision A from an empty build folder to
+GDS in 1:46:41 at 8 threads, with stage figures equal to run 015's, and `make signoff` at commit aadbe6a
+(revision B by ECO, the views of both revisions, both sign-off runs with `--record`, and the project's
+checks) was running on that build folder at this commit. Every open item is in `signoff/pending`.
 
-Revision B (the DAC bus on the north edge, `make revb`) is an ECO on revision A's final database with its
-own sign-off configuration, `signoff/rengo_ire_revb.toml`. On run 010's database it adds 33 port buffers and
-moves no cell, and its port budgets are met (DAC output +2.00 ns at 3.6 ns, sample input +1.93 ns at 3.2 ns,
-slow corner). It is not signed off either: besides revision A's open items, the clock trunk that the ECO
-routes again moves clk_smp sink latencies by up to 153 ps and leaves 12 hold misses of -0.028 ns at the fast
-corner (run 014).
+**RTL freeze** is declared at commit dfb87f9 (RTL of a86b3c1). The only RTL change since is a
+simulation-only model in the synchronizer wrapper for design review row 12; the synthesized netlist is
+unchanged byte for byte. The outline is fixed in `flow/outline.toml` (die 2,234.4 x 1,398.6 um,
+3,125,032 um2) and is a goal of the locked limits.
 
-**RTL freeze** is declared at commit dfb87f9: the RTL is that of commit a86b3c1, unchanged since, and the
-outline is fixed in `flow/outline.toml` (die 2,234.4 x 1,398.6 um, 3,125,032 um2). RTL changes from here
-need a reason from a report, a review or a failing test.
+| Target (specification) | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| clk_smp setup, slow corner, routed | WNS >= 0 | -0.530 ns, TNS -10.34 (flow extraction, open) | same paths, unchanged by the ECO | 015 |
+| hclk setup, slow corner, routed | WNS >= 0 | +2.950 ns (flow extraction) | unchanged | 015 |
+| Hold, func and shift, three corners | >= 0 | 0 misses (flow, fast +0.096 ns) | | 015 |
+| Sample input budget, func | A [0, 2.5] ns, B [0, 3.2] ns | met (no port path among the misses) | +2.14 ns slow, +0.20 ns fast hold (ECO's timing) | 015 |
+| DAC output budget, func | A [0, 2.9] ns, B [0, 3.6] ns | met (no port path among the misses) | +1.97 ns slow, +0.21 ns fast hold (ECO's timing) | 015 |
+| Clock insertion delay, clk_smp | <= 3.0 ns | 3.839 ns (flow extraction, open) | unchanged (no clock net rerouted) | 015 |
+| Clock skew, clk_smp | <= 0.6 ns | 1.467 ns (flow extraction, open) | unchanged | 015 |
+| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.514 ns, 0.010 ns | unchanged | 015 |
+| Clock-pin slew, typical | <= 150 ps | 664.4 ps on 3 of 6,107 pins (open) | same | 015 sign-off |
+| Antennas | none over | 0 (sign-off) | 0 (sign-off) | 015 |
+| LVS, routing, power grid, IR drop | clean, <= 3% | LVS, routing, grid and IR pass (sign-off) | pass | 015 |
+| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | frozen passes; 33 cells added, 0 moved, 66 nets rerouted, 0 clock nets | 015 |
+| Equivalence with the synthesized netlist | proved | pass | pass (against revision A's) | 015 |
+| Throughput at the ports | 1 sample per cycle | 1.0000 | bench on revision B's netlist passes | 010, bench `test=workload` |
+| Loop latency | <= 26 cycles | 24 cycles | | 010, bench `test=workload` |
+| Starting utilization, outline | 52%, 1.6:1 | 51.9%, 2,234.4 x 1,398.6 um | same | fixed at RTL freeze |
+| Logic cells (plan corrected to about 54,000 at N = 3) | nearest of N = 3 to 6 | 53,832 at N = 3 | | synthesis of run 016 |
+| Rebuild to GDS from a clean checkout | | 1:46:41 at 8 threads | | 016 |
 
-Figures are from run 010 (commit dfb87f9, RTL of a86b3c1) unless the table says otherwise; the bench
-figures come from the same run.
+What is closed: function (bench, gate-level simulation, coverage, mutants, equivalence, the RTL check),
+crossings, design review row 12 (`test=reset_ahb_release`, seen to fail with the returned view bypassed),
+placement, routing, LVS, the power grid and IR drop, antennas in both revisions, constraints and exceptions,
+hold in both modes, the port budgets of both revisions, revision B's frozen items (no clock net changed),
+the floorplan, scan and reset checks, and CI (`.ci/run` in a fresh clone with an empty HOME: 6 passed,
+10 min 1 s). What is open: setup at the slow corner, the clk_smp insertion delay and skew targets, clock-pin
+slew at three pins, slew and capacitance on a few nets, and sign-off's DRC, slack and electrical figures of
+run 015 and the whole of run 016, which were still running at this commit.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| clk_smp setup, slow corner, routed | WNS >= 0 | -1.028 ns, 38 endpoints (open) | 010 |
-| hclk setup, slow corner, routed | WNS >= 0 | +3.030 ns (flow extraction, sign-off reports the worst clock only) | 010 |
-| Hold, func and shift, fast corner | >= 0 | func +0.005 ns, shift +0.005 ns | 010 |
-| Clock insertion delay, clk_smp | <= 3.0 ns | 2.977 ns (met, `make check-clock-tree`) | 010 |
-| Clock skew, clk_smp | <= 0.6 ns | 0.643 ns (open, `make check-clock-tree`) | 010 |
-| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.483 ns, 0.010 ns | 010 |
-| Clock-pin slew, typical | <= 150 ps | 72.0 ps | 010 |
-| Static IR drop per rail | <= 3% | 0.17% (1.8 mV) | 010 |
-| DRC, LVS, antennas, router | clean | DRC 0, LVS clean, router 0; antennas: 1 net over (open) | 010 |
-| Throughput at the ports | 1 sample per cycle | 1.0000 | 010, bench `test=workload` |
-| Loop latency | <= 26 cycles | 24 cycles | 010, bench `test=workload` |
-| Starting utilization | 52% | 51.9% | 010 (outline fixed at RTL freeze) |
-| Outline | 1.6:1 | 2,234.4 x 1,398.6 um (1.598:1) | 010 |
-| Logic cells (plan about 32,000) | nearest of N = 3 to 6 | 53,626 at N = 3 | 003 |
-| Power, workload | | 74.1 mW | 010 |
-| `make signoff` from a clean checkout | | 1:56:32 at 8 threads | 010 |
-
-What is closed: function (bench, gate-level simulation, coverage, mutants, equivalence), crossings, the
-layout checks (placement, routing, DRC, LVS, power grid, IR drop), constraints, port skew, clock-pin
-slew and the fanout of the clock tree, hold in both modes at every corner, clk_smp insertion delay (2.977
-ns, target 3.0), the floorplan, scan and reset checks, and the figures' record (`runs/signoff.csv`). What is
-open: setup at the slow corner, one antenna on an SRAM clock net, slew and capacitance on 18 and 30 pins, the clk_smp skew target, and the items in `signoff/pending`.
-
-Known weaknesses: nets that cross the SRAM spine are routed round its ends, and neither placement nor the
-global-route estimate sees that; the setup misses all lie on such nets. The post-route repair stage
-(`flow/eco.tcl`) routes the clock trunk again, since the router breaks trunk wires that it did not route
-itself, and that moves the clocks after its own repair: in run 010 the flow's clk_smp skew went from 0.624
-to 0.675 ns across that stage, while setup stayed at -1.03 ns and hold was mended. The post-route antenna
-miss (ratio 721 on a capture-SRAM clock net at Metal3) was not seen by the flow's own check. The bridge's returned view of
-`hresetn` (design review row 12) is tested by `test=reset_ahb_release`, which releases `hresetn` 300 times with
-a read in the first cycle while every synchronizer takes each change up to two edges late at random. The locked limits now time `hresetn` with the AHB-Lite inputs at 4.5 ns, as the constraints
-do, and hold the fixed outline as a goal on the die area. The block is flat, so flat timing across a
-hierarchy does not apply.
+Known weaknesses: the clock tree builder balances one clk_smp tree over both logic bands without seeing that
+no vertical layer crosses the middle row of SRAMs, so branches that join the bands are routed round the
+macros (runs 012, 013, 015); this decides the clock targets and the worst setup paths. A tree for each band,
+tried three ways, did not build a usable tree (run 013). The flow's own clock figures are from its
+extraction after the post-route stage, which read 0.1 to 0.2 ns above `make check-clock-tree` on sign-off's
+parasitics in run 010. One fit-engine net keeps 3.97 ns of slew through both repair rounds. The generated
+tables of the integration notes still come from run 010's database and say so. The block is flat, so flat
+timing across a hierarchy does not apply.
 
 ## Tools
 
@@ -79,7 +78,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the bench's bad-input case (`make bench-cases`); the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
 | `make revb` | Revision B from revision A's final database into `build/rengo_ire/revb/` (database, DEF, netlist, GDS, SPEF by corner) |
-| `make signoff` | Everything from a clean checkout to GDS, revision B by ECO and the views of both revisions, then `signoff run` and the project's own checks (1:56:32 at 8 threads in run 010); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to GDS, revision B by ECO and the views of both revisions, then both `signoff run`s side by side and the project's own checks (the build to GDS took 1:46:41 at 8 threads in run 016); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make views` | The hand-off views of each revision (GDS, abstract, timing models and parasitics at three corners, netlist, constraints, pin order) into `build/rengo_ire/views/`, checked against the database |
 | `make integration-doc VIEWS_LABEL="run NNN"` | Regenerates the pin, clock and scan tables of the integration notes from the views |
 | `bash tests/run_bench.sh` | The twelve bench runs in Verilator, for quick use |
