@@ -14,8 +14,10 @@ registers and tables over AHB-Lite. The specification is in `doc/` (start with
 
 The block is **not signed off**, and release 1.0 is not declared. The figures below come from run 015, a
 development build of the current flow (scripts of commit 15b40b0, stage by stage), with both sign-off runs
-started on it; at this commit revision A's sign-off had passed every check that had finished except the
-clock-pin slew, and its timing, electrical and DRC checks were still running. Run 016 is the clean build:
+signed off on it: revision A's verdict is SIGNOFF FAIL, with slack and electrical open, the clock-pin slew
+failed, the antenna check asking for its old pending row to go (no antenna miss remains) and the figures'
+record differing from run 010's; the other 25 checks pass, DRC, LVS, IR drop, equivalence and gate-level
+simulation among them. Run 016 is the clean build:
 `make gds power-sources` in a fresh clone of commit 15b40b0 rebuilt revision A from an empty build folder to
 GDS in 1:46:41 at 8 threads, with stage figures equal to run 015's, and `make signoff` at commit aadbe6a
 (revision B by ECO, the views of both revisions, both sign-off runs with `--record`, and the project's
@@ -28,9 +30,9 @@ unchanged byte for byte. The outline is fixed in `flow/outline.toml` (die 2,234.
 
 | Target (specification) | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| clk_smp setup, slow corner, routed | WNS >= 0 | -0.530 ns, TNS -10.34 (flow extraction, open) | same paths, unchanged by the ECO | 015 |
+| clk_smp setup, slow corner, routed | WNS >= 0 | -0.530 ns, 54 endpoints, TNS -10.34 (sign-off, open) | same paths, unchanged by the ECO | 015 |
 | hclk setup, slow corner, routed | WNS >= 0 | +2.950 ns (flow extraction) | unchanged | 015 |
-| Hold, func and shift, three corners | >= 0 | 0 misses (flow, fast +0.096 ns) | | 015 |
+| Hold, func and shift, three corners | >= 0 | 0 misses (sign-off) | | 015 |
 | Sample input budget, func | A [0, 2.5] ns, B [0, 3.2] ns | met (no port path among the misses) | +2.14 ns slow, +0.20 ns fast hold (ECO's timing) | 015 |
 | DAC output budget, func | A [0, 2.9] ns, B [0, 3.6] ns | met (no port path among the misses) | +1.97 ns slow, +0.21 ns fast hold (ECO's timing) | 015 |
 | Clock insertion delay, clk_smp | <= 3.0 ns | 3.839 ns (flow extraction, open) | unchanged (no clock net rerouted) | 015 |
@@ -38,7 +40,8 @@ unchanged byte for byte. The outline is fixed in `flow/outline.toml` (die 2,234.
 | Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.514 ns, 0.010 ns | unchanged | 015 |
 | Clock-pin slew, typical | <= 150 ps | 664.4 ps on 3 of 6,107 pins (open) | same | 015 sign-off |
 | Antennas | none over | 0 (sign-off) | 0 (sign-off) | 015 |
-| LVS, routing, power grid, IR drop | clean, <= 3% | LVS, routing, grid and IR pass (sign-off) | pass | 015 |
+| DRC, LVS, routing, power grid, IR drop | clean, <= 1.5% block share | all pass (sign-off) | LVS, routing, grid and IR pass | 015 |
+| Slew and capacitance limits | none over | 33 slew and 54 capacitance pins over at slow (open) | same | 015 sign-off |
 | Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | frozen passes; 33 cells added, 0 moved, 66 nets rerouted, 0 clock nets | 015 |
 | Equivalence with the synthesized netlist | proved | pass | pass (against revision A's) | 015 |
 | Throughput at the ports | 1 sample per cycle | 1.0000 | bench on revision B's netlist passes | 010, bench `test=workload` |
@@ -53,8 +56,8 @@ placement, routing, LVS, the power grid and IR drop, antennas in both revisions,
 hold in both modes, the port budgets of both revisions, revision B's frozen items (no clock net changed),
 the floorplan, scan and reset checks, and CI (`.ci/run` in a fresh clone with an empty HOME: 6 passed,
 10 min 1 s). What is open: setup at the slow corner, the clk_smp insertion delay and skew targets, clock-pin
-slew at three pins, slew and capacitance on a few nets, and sign-off's DRC, slack and electrical figures of
-run 015 and the whole of run 016, which were still running at this commit.
+slew at three pins, slew and capacitance on 33 and 54 pins, and the whole of run 016's sign-off, which was
+still running at this commit.
 
 Known weaknesses: the clock tree builder balances one clk_smp tree over both logic bands without seeing that
 no vertical layer crosses the middle row of SRAMs, so branches that join the bands are routed round the
