@@ -26,3 +26,15 @@ decides them. Slew stays over the limit on one net of the fit engine (``fanout24
 four antenna diodes, 3.97 ns against 2.51), which neither repair round changed.
 
 Layout pictures: ``runs/images/placed_015.png`` and ``runs/images/routed_015.png``.
+
+Sign-off of revision A (``signoff run`` with ``-j 4``, no ``--record``): SIGNOFF FAIL. 25 checks pass, among
+them DRC, LVS, IR drop, routing, grid, equivalence, the RTL check, bench, coverage, mutants and gate-level
+simulation. Open: setup -0.530 ns at the slow corner in func (54 of 12,630 endpoints, TNS -10.34), and slew
+on 33 and capacitance on 54 pins at slow. Failed: clock-pin slew at the typical corner (664.4 ps at
+``u_estimator.start_delay_q[1]/CLK``, 3 of 6,107 pins over 150 ps), the antenna check only because the
+pending list still held run 010's antenna row (no antenna miss remains), and the record of figures, which
+differ from run 010's. Hold passes in both modes at every corner.
+
+Revision B (``make revb`` commands on this database): 33 port buffers added, no cell moved or resized, 66
+nets routed again and no clock net changed; port slack from the ECO's own timing at slow: DAC output +1.97 ns
+(budget 3.6 ns), sample input +2.14 ns (budget 3.2 ns).
