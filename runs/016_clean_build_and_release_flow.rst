@@ -8,5 +8,12 @@ skew estimated, global route -0.292 ns with no overflow).
 
 The clone was then brought to commit aadbe6a, which changes none of revision A's stage inputs, so
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` rebuilt nothing of revision A and went on to revision B's ECO,
-the views of both revisions, both sign-off runs side by side and the project's checks. That run was still
-going when this record was written; its results are not in this record.
+the views of both revisions, both sign-off runs side by side and the project's checks.
+
+Revision A's sign-off (with ``--record``): SIGNOFF FAIL, 25 checks passed; open slack (setup -0.530 ns at
+the slow corner in func, 54 endpoints, TNS -10.34, the same as run 015) and electrical; failed clocks
+(clock-pin slew 664 ps at three pins) and antenna, the latter only because this commit's pending list still
+held run 010's antenna row. ``make check-clock-tree`` on sign-off's parasitics: clk_smp insertion 3.656 ns and
+skew 1.397 ns (FAIL against 3.0 and 0.6). ``check-scan``, ``check-reset``, ``check-floorplan``, ``check-cases``,
+``check-revb-latency`` (largest sink change 1.1 ps against 5 ps) and ``check-revb-port-flops`` passed.
+Revision B's sign-off and its remaining checks were still running when this was written.

@@ -4,19 +4,19 @@ rengo_ire,bench_loop_latency_cycles,24
 rengo_ire,bench_samples_per_cycle,1
 rengo_ire,bench_sustained_end_ns,133826
 rengo_ire,bench_sustained_start_ns,61000
-rengo_ire,cell_area_um2,1.08112e+06
+rengo_ire,cell_area_um2,1.09337e+06
 rengo_ire,core_area_um2,2.99178e+06
 rengo_ire,die_area_um2,3.12503e+06
 rengo_ire,excepted_endpoints,344
 rengo_ire,exceptions,13
-rengo_ire,hold_slack_ns,0.004633
+rengo_ire,hold_slack_ns,0.096041
 rengo_ire,max_delays_ns,7.143
 rengo_ire,period_ns,7.143
-rengo_ire,power_mw,74.0807
-rengo_ire,setup_slack_ns,-1.02803
+rengo_ire,power_mw,74.5771
+rengo_ire,setup_slack_ns,-0.529994
 rengo_ire,synth_cells,64110
 rengo_ire,timed_endpoints,31521
-rengo_ire,wire_length_um,3.27017e+06
+rengo_ire,wire_length_um,3.66347e+06
 rengo_ire_revb,bench_cycles,18733
 rengo_ire_revb,bench_loop_latency_cycles,24
 rengo_ire_revb,bench_samples_per_cycle,1

@@ -21,7 +21,8 @@ simulation among them. Run 016 is the clean build:
 `make gds power-sources` in a fresh clone of commit 15b40b0 rebuilt revision A from an empty build folder to
 GDS in 1:46:41 at 8 threads, with stage figures equal to run 015's, and `make signoff` at commit aadbe6a
 (revision B by ECO, the views of both revisions, both sign-off runs with `--record`, and the project's
-checks) was running on that build folder at this commit. Every open item is in `signoff/pending`.
+checks) ran on that build folder: revision A's sign-off gave the same setup figure as run 015 (-0.530 ns),
+and revision B's sign-off was still running at this commit (run 016 record). Every open item is in `signoff/pending`.
 
 **RTL freeze** is declared at commit dfb87f9 (RTL of a86b3c1). The only RTL change since is a
 simulation-only model in the synchronizer wrapper for design review row 12; the synthesized netlist is
@@ -35,8 +36,8 @@ unchanged byte for byte. The outline is fixed in `flow/outline.toml` (die 2,234.
 | Hold, func and shift, three corners | >= 0 | 0 misses (sign-off) | | 015 |
 | Sample input budget, func | A [0, 2.5] ns, B [0, 3.2] ns | met (no port path among the misses) | +2.14 ns slow, +0.20 ns fast hold (ECO's timing) | 015 |
 | DAC output budget, func | A [0, 2.9] ns, B [0, 3.6] ns | met (no port path among the misses) | +1.97 ns slow, +0.21 ns fast hold (ECO's timing) | 015 |
-| Clock insertion delay, clk_smp | <= 3.0 ns | 3.839 ns (flow extraction, open) | unchanged (no clock net rerouted) | 015 |
-| Clock skew, clk_smp | <= 0.6 ns | 1.467 ns (flow extraction, open) | unchanged | 015 |
+| Clock insertion delay, clk_smp | <= 3.0 ns | 3.656 ns (`make check-clock-tree`, open) | unchanged: largest sink change 1.1 ps (`check-revb-latency`) | 016 |
+| Clock skew, clk_smp | <= 0.6 ns | 1.397 ns (`make check-clock-tree`, open) | unchanged | 016 |
 | Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.514 ns, 0.010 ns | unchanged | 015 |
 | Clock-pin slew, typical | <= 150 ps | 664.4 ps on 3 of 6,107 pins (open) | same | 015 sign-off |
 | Antennas | none over | 0 (sign-off) | 0 (sign-off) | 015 |
@@ -56,7 +57,7 @@ placement, routing, LVS, the power grid and IR drop, antennas in both revisions,
 hold in both modes, the port budgets of both revisions, revision B's frozen items (no clock net changed),
 the floorplan, scan and reset checks, and CI (`.ci/run` in a fresh clone with an empty HOME: 6 passed,
 10 min 1 s). What is open: setup at the slow corner, the clk_smp insertion delay and skew targets, clock-pin
-slew at three pins, slew and capacitance on 33 and 54 pins, and the whole of run 016's sign-off, which was
+slew at three pins, slew and capacitance on 33 and 54 pins, and revision B's sign-off in run 016, which was
 still running at this commit.
 
 Known weaknesses: the clock tree builder balances one clk_smp tree over both logic bands without seeing that
