@@ -261,14 +261,15 @@ SIGNOFF_CHECKS := check-clock-tree check-scan check-reset check-floorplan check-
   check-revb-latency check-revb-port-flops check-revb-pins check-revb-clock-tree check-revb-cases
 .PHONY: $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) check-cases
 
-# The sign-off runs go side by side, each with its own output folder, and the project's checks follow
+# The sign-off runs go one after the other, each with its own output folder, and the project's checks follow
+# Two runs side by side at 8 cores each, with other work on the machine, ran out of its 48 GiB (run 016: revision
+# B's run was killed).
 signoff: gds power-sources revb views
 	@rm -rf $(SIGNOFF_WORK); mkdir -p $(SIGNOFF_WORK)
 	@for run in $(SIGNOFF_RUNS); do \
-	  ( if $(MAKE) --no-print-directory $$run > $(SIGNOFF_WORK)/$$run.log 2>&1; then echo "PASS $$run"; \
-	    else echo "FAIL $$run (see $(SIGNOFF_WORK)/$$run.log)"; fi > $(SIGNOFF_WORK)/$$run.result ) & \
-	done; wait
-	@cat $(SIGNOFF_RUNS:%=$(SIGNOFF_WORK)/%.result) | tee $(SIGNOFF_WORK)/summary.txt
+	  if $(MAKE) --no-print-directory $$run > $(SIGNOFF_WORK)/$$run.log 2>&1; then echo "PASS $$run"; \
+	  else echo "FAIL $$run (see $(SIGNOFF_WORK)/$$run.log)"; fi | tee -a $(SIGNOFF_WORK)/summary.txt; \
+	done
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_WORK)/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check (see $(SIGNOFF_WORK)/$$check.log)"; fi | tee -a $(SIGNOFF_WORK)/summary.txt; \
