@@ -16,4 +16,9 @@ the slow corner in func, 54 endpoints, TNS -10.34, the same as run 015) and elec
 held run 010's antenna row. ``make check-clock-tree`` on sign-off's parasitics: clk_smp insertion 3.656 ns and
 skew 1.397 ns (FAIL against 3.0 and 0.6). ``check-scan``, ``check-reset``, ``check-floorplan``, ``check-cases``,
 ``check-revb-latency`` (largest sink change 1.1 ps against 5 ps) and ``check-revb-port-flops`` passed.
-Revision B's sign-off and its remaining checks were still running when this was written.
+``check-revb-pins`` and ``check-revb-cases`` passed; ``check-revb-clock-tree`` failed on revision A's tree
+(3.656 ns, 1.397 ns), which the ECO leaves as it is. Revision B's sign-off run did not finish: it was killed
+when the machine ran out of memory, with revision A's run and two runs of the development build going at the
+same time (run 015's revision B run was killed the same way). ``make signoff`` exited 2 after 1:16:31.
+``make signoff`` now runs the two sign-offs one after the other, and revision B's was started again alone,
+``make signoff-revb THREADS=8 SIGNOFF_ARGS=--record`` in the same build folder.

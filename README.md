@@ -22,7 +22,8 @@ simulation among them. Run 016 is the clean build:
 GDS in 1:46:41 at 8 threads, with stage figures equal to run 015's, and `make signoff` at commit aadbe6a
 (revision B by ECO, the views of both revisions, both sign-off runs with `--record`, and the project's
 checks) ran on that build folder: revision A's sign-off gave the same setup figure as run 015 (-0.530 ns),
-and revision B's sign-off was still running at this commit (run 016 record). Every open item is in `signoff/pending`.
+and revision B's sign-off was killed when the machine ran out of memory; it was started again alone and
+was still running at this commit (run 016 record). Every open item is in `signoff/pending`.
 
 **RTL freeze** is declared at commit dfb87f9 (RTL of a86b3c1). The only RTL change since is a
 simulation-only model in the synchronizer wrapper for design review row 12; the synthesized netlist is
