@@ -22,3 +22,21 @@ when the machine ran out of memory, with revision A's run and two runs of the de
 same time (run 015's revision B run was killed the same way). ``make signoff`` exited 2 after 1:16:31.
 ``make signoff`` now runs the two sign-offs one after the other, and revision B's was started again alone,
 ``make signoff-revb THREADS=8 SIGNOFF_ARGS=--record`` in the same build folder.
+
+Revision B's sign-off, run alone (39 min 54 s, with ``--record``): SIGNOFF FAIL, 26 checks passed, frozen,
+equivalence against revision A's synthesized netlist, the bench and gate-level simulation on revision B's
+netlist, DRC, LVS and IR drop among them. Open: slack (setup -0.530 ns at the slow corner in func, the same
+paths as revision A's; hold passes at every corner in both modes) and electrical (revision A's pins). Failed:
+clocks (revision A's clock-pin slew) and antenna, only because this commit's pending list still held the old
+antenna row. Frozen figures: 33 cells added, 0 moved, 0 resized, 0 removed, 66 nets rerouted.
+
+Slack by mode and corner, both revisions (ns)::
+
+   mode   corner            setup A   setup B   hold A and B
+   func   slow_1p08V_125C   -0.530    -0.530    +0.384
+   func   typ_1p20V_25C     +1.920    +1.920    +0.209
+   func   fast_1p32V_m40C   +3.220    +2.753    +0.096
+   shift  slow_1p08V_125C   +3.803    +3.803    +0.384
+   shift  typ_1p20V_25C     +5.001    +5.001    +0.209
+   shift  fast_1p32V_m40C   +5.667    +5.667    +0.096
+

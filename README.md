@@ -22,8 +22,8 @@ simulation among them. Run 016 is the clean build:
 GDS in 1:46:41 at 8 threads, with stage figures equal to run 015's, and `make signoff` at commit aadbe6a
 (revision B by ECO, the views of both revisions, both sign-off runs with `--record`, and the project's
 checks) ran on that build folder: revision A's sign-off gave the same setup figure as run 015 (-0.530 ns),
-and revision B's sign-off was killed when the machine ran out of memory; it was started again alone and
-was still running at this commit (run 016 record). Every open item is in `signoff/pending`.
+and revision B's sign-off, killed once when the machine ran out of memory and run again alone, gave SIGNOFF
+FAIL with the same setup figure and 26 checks passed, frozen and equivalence among them (run 016 record). Every open item is in `signoff/pending`.
 
 **RTL freeze** is declared at commit dfb87f9 (RTL of a86b3c1). The only RTL change since is a
 simulation-only model in the synchronizer wrapper for design review row 12; the synthesized netlist is
@@ -44,7 +44,7 @@ unchanged byte for byte. The outline is fixed in `flow/outline.toml` (die 2,234.
 | Antennas | none over | 0 (sign-off) | 0 (sign-off) | 015 |
 | DRC, LVS, routing, power grid, IR drop | clean, <= 1.5% block share | all pass (sign-off) | LVS, routing, grid and IR pass | 015 |
 | Slew and capacitance limits | none over | 33 slew and 54 capacitance pins over at slow (open) | same | 015 sign-off |
-| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | frozen passes; 33 cells added, 0 moved, 66 nets rerouted, 0 clock nets | 015 |
+| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | frozen and the 4% goal pass; 33 cells added, 0 moved, 66 nets rerouted, 0 clock nets | 016 |
 | Equivalence with the synthesized netlist | proved | pass | pass (against revision A's) | 015 |
 | Throughput at the ports | 1 sample per cycle | 1.0000 | bench on revision B's netlist passes | 010, bench `test=workload` |
 | Loop latency | <= 26 cycles | 24 cycles | | 010, bench `test=workload` |
@@ -58,8 +58,7 @@ placement, routing, LVS, the power grid and IR drop, antennas in both revisions,
 hold in both modes, the port budgets of both revisions, revision B's frozen items (no clock net changed),
 the floorplan, scan and reset checks, and CI (`.ci/run` in a fresh clone with an empty HOME: 6 passed,
 10 min 1 s). What is open: setup at the slow corner, the clk_smp insertion delay and skew targets, clock-pin
-slew at three pins, slew and capacitance on 33 and 54 pins, and revision B's sign-off in run 016, which was
-still running at this commit.
+slew at three pins, and slew and capacitance on 33 and 54 pins, in both revisions.
 
 Known weaknesses: the clock tree builder balances one clk_smp tree over both logic bands without seeing that
 no vertical layer crosses the middle row of SRAMs, so branches that join the bands are routed round the
