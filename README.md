@@ -12,18 +12,17 @@ registers and tables over AHB-Lite. The specification is in `doc/` (start with
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not declared. The figures below come from run 015, a
-development build of the current flow (scripts of commit 15b40b0, stage by stage), with both sign-off runs
-signed off on it: revision A's verdict is SIGNOFF FAIL, with slack and electrical open, the clock-pin slew
-failed, the antenna check asking for its old pending row to go (no antenna miss remains) and the figures'
-record differing from run 010's; the other 25 checks pass, DRC, LVS, IR drop, equivalence and gate-level
-simulation among them. Run 016 is the clean build:
+The block is **not signed off**, and release 1.0 is not declared. Run 016 is the clean build:
 `make gds power-sources` in a fresh clone of commit 15b40b0 rebuilt revision A from an empty build folder to
-GDS in 1:46:41 at 8 threads, with stage figures equal to run 015's, and `make signoff` at commit aadbe6a
-(revision B by ECO, the views of both revisions, both sign-off runs with `--record`, and the project's
-checks) ran on that build folder: revision A's sign-off gave the same setup figure as run 015 (-0.530 ns),
-and revision B's sign-off, killed once when the machine ran out of memory and run again alone, gave SIGNOFF
-FAIL with the same setup figure and 26 checks passed, frozen and equivalence among them (run 016 record). Every open item is in `signoff/pending`.
+GDS in 1:46:41 at 8 threads, and `make signoff` at commit aadbe6a (which changes none of revision A's stage
+inputs) built revision B by ECO and the views of both revisions and ran both sign-offs with `--record` and the
+project's checks. Revision B's sign-off was killed once when the machine ran out of memory and was run again
+alone; `make signoff` now runs the two one after the other. Both verdicts are SIGNOFF FAIL: slack and
+electrical open, clock-pin slew failed, and the antenna check failed only because that commit's pending list
+still held run 010's antenna row (no antenna miss remains). Revision A passes 25 checks and revision B 26,
+DRC, LVS, IR drop, equivalence, gate-level simulation and, for B, the frozen items among them. Run 015, a
+development build of the same scripts stage by stage, gave the same figures. Every open item is in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit dfb87f9 (RTL of a86b3c1). The only RTL change since is a
 simulation-only model in the synchronizer wrapper for design review row 12; the synthesized netlist is
