@@ -54,7 +54,7 @@ Electrical sizing on extracted wires
 
 The post-route stage's new step (size up the driver of each slew or capacitance miss that the extracted
 wires still show, or put a buffer beside a driver whose function has no larger cell) was run alone on run 016's
-routed database with its extracted parasitics, outside the flow: 74 drivers were changed (sg13g2_buf_1 fanout
+routed database with its extracted parasitics, outside the flow: 67 drivers were sized up (sg13g2_buf_1 fanout
 buffers of the scan-enable tree to sg13g2_buf_2, register outputs to sg13g2_sdfrbpq_2 and others) and seven
 buffers were put beside drivers without a larger cell; the misses fell from 114 pins (53 slew, 61
 capacitance, as run 016 routed them, before its post-route repair) to 8, and the 8 are the
