@@ -192,8 +192,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline, so you cannot
 below TopMetal2. Leave a routing channel along the south, west and east edges where the pins are, and
 along the east part of the north edge for revision B (section Revision B). The die has a margin of 24 um
 on the west and east and 15.12 um on the south and north between its edge and the block's rows. Inside
-the block every SRAM has a 10 um halo, and the place under DL0 in the SRAM spine is a placement
-keep-out. These need nothing from you.
+the block every SRAM has a 10 um halo. These need nothing from you.
 
 Scan
 ----

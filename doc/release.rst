@@ -138,8 +138,9 @@ These hold for the views as they are built, whatever the final figures are.
 * The timing models list ``VDD`` and ``VSS`` as plain inputs, without supply pin groups.
 * The constraint files source the sign-off environment's clock-arrival helper, so outside it the timing
   models and the budget tables of the integration notes stand in for them.
-* The post-route repair stage routes the clock trunk again after its own repair, which moves the
-  clock arrivals after timing was repaired. Run 010 lost 0.05 ns of ``clk_smp`` skew across that stage.
+* The post-route repair stage adds, buffers and resizes no clock cell and removes no clock wire, but the
+  detailed router may still move clock wires next to the nets that it routes again: 14 of 1,383 clock nets
+  in run 016. The stage counts them in ``reports/7_clock_wires.txt``.
 * The bridge's returned view of ``hresetn`` rests on the design, since RTL simulation cannot show the
   synchronizer race that it prevents.
 * The clock latencies in the integration notes come from the flow's own extraction with an ideal edge at
