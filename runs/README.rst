@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow, on the RTL named in its record, which also says whether its build folder
-started empty (runs 011, 012 and 015 are development builds, stage by stage). Slack is in
+started empty (runs 011, 012, 015 and 017 are development builds, stage by stage). Slack is in
 ns at the slow corner for setup and the fast corner for hold, with ideal clocks before the clock tree.
 Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay empty until routing.
 
@@ -23,3 +23,6 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    011_data_flow_floorplan, route, -1.673, -32.8, 3.173, 0.0, -0.085, 0, , 1.083
    012_fitted_wire_model, route, -0.859, -26.4, 3.002, 0.0, -0.284, 0, , 1.087
    015_two_round_global_route, eco, -0.530, -10.3, 2.950, 0.0, 0.096, 0, , 1.093
+   016_clean_build_and_release_flow, signoff, -0.530, -10.3, 2.950, 0.0, 0.096, 0, 0, 1.093
+   017_band_trunks, cts, 0.070, 0.0, 3.274, 0.0, 0.149, , , 
+   018_band_trunks_clean_build, grt, -1.855, -224.5, , , , , , 
