@@ -151,7 +151,7 @@ output registers and run west to east in this order, which ``eco/revb_dac_pins.t
 .. literalinclude:: ../eco/revb_dac_pins.txt
    :lines: 2-
 
-On run 019's layout they lie from x = 2,069.8 um (``dac_valid``) to x = 2,192.6 um (``dac_iq[31]``).
+On run 016's layout they lie from x = 2,069.8 um (``dac_valid``) to x = 2,192.6 um (``dac_iq[31]``).
 Each port has a x4 buffer halfway between revision A's port buffer and its pin.
 
 In revision B they are timed with an output delay of 3.6 ns, and the sample inputs with an input delay

@@ -66,96 +66,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Size up the drivers of the slew and capacitance misses that the extracted wires still show
-# repair_design judges a net by its own estimate of the wire once it has touched it, and after it reported every
-# net repaired, run 016's routed wires still gave 33 slew and 54 capacitance misses: a sg13g2_buf_1 of the
-# scan-enable fanout tree driving 3.97 ns onto a net routed round a macro, and register outputs at 0.36 pF
-# against 0.30. A larger driver of the same function changes no wire, so the extracted parasitics stay valid and
-# each pass reads the misses again on them. Where the function has no larger cell, a buffer beside the driver
-# takes the long wire; that net is routed again. Clock cells are left as built. Each change is written to the file.
-proc next_drive {master} {
-  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> base drive]} {
-    return ""
-  }
-  set best ""
-  foreach cell [get_lib_cells -quiet */${base}_*] {
-    set name [get_name $cell]
-    if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] && $size > $drive
-        && ($best eq "" || $size < [lindex $best 0])} {
-      set best [list $size $name]
-    }
-  }
-  return [lindex $best 1]
-}
-proc electrical_drivers {} {
-  set drivers {}
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 3
-  set text [sta::redirect_string_end]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      continue
-    }
-    if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    # Clock wires and cells stay as built; a clock net's miss is left to the report
-    if {[llength $pin] == 1 && [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] ne "CLOCK"} {
-      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  return [dict keys $drivers]
-}
-proc size_electrical_drivers {path} {
-  set handle [open $path w]
-  set total 0
-  set buffered [dict create]
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set sized 0
-    foreach name [electrical_drivers] {
-      if {[string match "eco_drive*" $name]} {
-        continue
-      }
-      set cell [get_cells $name]
-      set master [get_property $cell ref_name]
-      set larger [next_drive $master]
-      if {[string match "RM_*" $master]} {
-        puts $handle "pass $pass: $name $master is an SRAM, left"
-        continue
-      }
-      if {$larger eq ""} {
-        # No larger cell of the function: a buffer beside the driver takes the long wire. The timer keeps the
-        # extracted wire on the driver's pin until the net is extracted again, so the driver is not read again.
-        if {[dict exists $buffered $name]} {
-          continue
-        }
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
-        dict set buffered $name 1
-        puts $handle "pass $pass: $name $master has no larger drive, sg13g2_buf_4 put beside it"
-        incr sized
-        continue
-      }
-      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-      puts $handle "pass $pass: $name $master -> $larger"
-      incr sized
-    }
-    incr total $sized
-    if {!$sized} {
-      break
-    }
-  }
-  close $handle
-  puts "eco: $total drivers sized up on the extracted wires"
-}
-
 # Repair slew, capacitance and fanout, then setup, then hold in both modes
 # Setup repair removes and resizes buffers, which left new slew and capacitance misses, so the electrical repair
 # runs once more. Setup repair inserts no buffers here: it places them on the straight line between pins, and
@@ -164,7 +74,6 @@ proc size_electrical_drivers {path} {
 repair_design
 repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_design
-size_electrical_drivers $reports/7_sized.txt
 repair_hold_modes [setting eco hold_margin_ns]
 
 # Legalize the new and resized cells with every other cell locked
