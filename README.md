@@ -8,65 +8,92 @@ copies, and the sum leaves on a 32-bit DAC bus at one complex sample per cycle. 
 registers and tables over AHB-Lite. The specification is in `doc/` (start with
 `doc/specification.rst` and `doc/interface.rst`).
 
-![Routed layout, run 015](runs/images/routed_015.png)
+![Routed layout of release 1.0 (run 016; the picture is run 015's, whose layout run 016 repeats)](runs/images/routed_015.png)
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not declared. Run 016 is the clean build:
-`make gds power-sources` in a fresh clone of commit 15b40b0 rebuilt revision A from an empty build folder to
-GDS in 1:46:41 at 8 threads, and `make signoff` at commit aadbe6a (which changes none of revision A's stage
-inputs) built revision B by ECO and the views of both revisions and ran both sign-offs with `--record` and the
-project's checks. Revision B's sign-off was killed once when the machine ran out of memory and was run again
-alone; `make signoff` now runs the two one after the other. Both verdicts are SIGNOFF FAIL: slack and
-electrical open, clock-pin slew failed, and the antenna check failed only because that commit's pending list
-still held run 010's antenna row (no antenna miss remains). Revision A passes 25 checks and revision B 26,
-DRC, LVS, IR drop, equivalence, gate-level simulation and, for B, the frozen items among them. Run 015, a
-development build of the same scripts stage by stage, gave the same figures. Every open item is in
-`signoff/pending`.
+**Release 1.0 is declared, and it is not signed off.** It is run 016's database of both revisions, the
+clean build: `make gds power-sources THREADS=8` in a fresh clone of commit 15b40b0 built revision A from an
+empty build folder to GDS in 1:46:41, and `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit aadbe6a,
+which changes none of revision A's stage inputs, built revision B by ECO and the views of both revisions, and
+ran both sign-offs and the project's checks (revision B's sign-off, killed once when the machine ran out of
+memory, was run again alone). The release commit is the one tagged `release-1.0`; its flow, constraints,
+RTL and sign-off configuration equal commit aadbe6a's, so `make signoff` on it rebuilds run 016's databases.
+The release note (`doc/release.rst`) gives the same figures and the known weaknesses.
+
+Both verdicts are **SIGNOFF FAIL**. Revision A passes 25 checks and revision B 26, DRC, LVS, IR drop,
+equivalence and gate-level simulation among them, and for B the frozen items and the 4% goal. Open in both:
+slack (setup at the slow corner), electrical (slew and capacitance) and clocks (clock-pin slew at three pins);
+every open item is in `signoff/pending`. The antenna check failed in run 016 only because that commit's
+pending list still held run 010's antenna row; `signoff run ... --only antenna` on run 016's databases with the
+current list passes for both revisions (run at commit c356652).
 
 **RTL freeze** is declared at commit dfb87f9 (RTL of a86b3c1). The only RTL change since is a
 simulation-only model in the synchronizer wrapper for design review row 12; the synthesized netlist is
 unchanged byte for byte. The outline is fixed in `flow/outline.toml` (die 2,234.4 x 1,398.6 um,
 3,125,032 um2) and is a goal of the locked limits.
 
-| Target (specification) | Limit | Revision A | Revision B | Run |
+Every figure below is run 016's sign-off (commit aadbe6a) unless the row names another source.
+
+| Target (specification) | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| clk_smp setup, slow corner, routed | WNS >= 0 | -0.530 ns, 54 endpoints, TNS -10.34 (sign-off, open) | same paths, unchanged by the ECO | 015 |
-| hclk setup, slow corner, routed | WNS >= 0 | +2.950 ns (flow extraction) | unchanged | 015 |
-| Hold, func and shift, three corners | >= 0 | 0 misses (sign-off) | | 015 |
-| Sample input budget, func | A [0, 2.5] ns, B [0, 3.2] ns | met (no port path among the misses) | +2.14 ns slow, +0.20 ns fast hold (ECO's timing) | 015 |
-| DAC output budget, func | A [0, 2.9] ns, B [0, 3.6] ns | met (no port path among the misses) | +1.97 ns slow, +0.21 ns fast hold (ECO's timing) | 015 |
-| Clock insertion delay, clk_smp | <= 3.0 ns | 3.656 ns (`make check-clock-tree`, open) | unchanged: largest sink change 1.1 ps (`check-revb-latency`) | 016 |
-| Clock skew, clk_smp | <= 0.6 ns | 1.397 ns (`make check-clock-tree`, open) | unchanged | 016 |
-| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.514 ns, 0.010 ns | unchanged | 015 |
-| Clock-pin slew, typical | <= 150 ps | 664.4 ps on 3 of 6,107 pins (open) | same | 015 sign-off |
-| Antennas | none over | 0 (sign-off) | 0 (sign-off) | 015 |
-| DRC, LVS, routing, power grid, IR drop | clean, <= 1.5% block share | all pass (sign-off) | LVS, routing, grid and IR pass | 015 |
-| Slew and capacitance limits | none over | 33 slew and 54 capacitance pins over at slow (open) | same | 015 sign-off |
-| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | frozen and the 4% goal pass; 33 cells added, 0 moved, 66 nets rerouted, 0 clock nets | 016 |
-| Equivalence with the synthesized netlist | proved | pass | pass (against revision A's) | 015 |
-| Throughput at the ports | 1 sample per cycle | 1.0000 | bench on revision B's netlist passes | 010, bench `test=workload` |
-| Loop latency | <= 26 cycles | 24 cycles | | 010, bench `test=workload` |
+| clk_smp setup, func, slow / typical / fast | WNS >= 0 | -0.530 ns (54 endpoints, TNS -10.34) / +1.920 / +3.220 ns | -0.530 / +1.920 / +2.753 ns | run 016 sign-off |
+| Setup, shift, slow / typical / fast | WNS >= 0 | +3.803 / +5.001 / +5.667 ns | same | run 016 sign-off |
+| Hold, func and shift, slow / typical / fast | >= 0 | +0.384 / +0.209 / +0.096 ns, TNS 0 | same | run 016 sign-off |
+| hclk setup, slow corner | WNS >= 0 | +2.950 ns | unchanged | run 016, flow extraction |
+| Sample input budget, func | A [0, 2.5] ns, B [0, 3.2] ns | met (no port path among the misses) | met: +2.14 ns slow, +0.20 ns fast hold | run 016 sign-off; B figures from the ECO's timing |
+| DAC output budget, func | A [0, 2.9] ns, B [0, 3.6] ns | met (no port path among the misses) | met: +1.97 ns slow, +0.21 ns fast hold | as above |
+| Clock insertion delay, clk_smp | <= 3.0 ns | 3.656 ns (open) | unchanged: largest sink change 1.1 ps (`check-revb-latency`) | run 016, `make check-clock-tree` on sign-off's parasitics |
+| Clock skew, clk_smp | <= 0.6 ns | 1.397 ns (open) | unchanged | as above |
+| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | met (0.514 ns, 0.010 ns in the flow's extraction) | unchanged | run 016 |
+| Clock-pin slew, typical | <= 150 ps | 664.4 ps on 3 of 6,107 pins (open) | same | run 016 sign-off |
+| Slew and capacitance limits | none over | 33 slew and 54 capacitance pins over at slow (open) | same | run 016 sign-off |
+| Antennas | none over | 0 | 0 | run 016 sign-off |
+| DRC, LVS, routing, power grid | clean | pass | pass | run 016 sign-off |
+| Static IR drop | <= 1.5% block share of 3% | 0.19% (2.0 mV) | pass | run 016 sign-off |
+| Power, bench workload | reported | 74.6 mW | 74.6 mW | run 016 sign-off |
+| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | pass; 33 cells added, 0 moved, 0 resized, 0 removed, 66 nets rerouted, 0 clock nets | run 016 sign-off |
+| Equivalence | proved | pass (with the synthesized netlist) | pass (with revision A's) | run 016 sign-off |
+| Throughput at the ports | 1 sample per cycle | 1.0000 | bench on revision B's netlist passes | run 016 sign-off, bench `test=workload` |
+| Loop latency | <= 26 cycles | 24 cycles | 24 cycles | run 016 sign-off, bench `test=workload` |
 | Starting utilization, outline | 52%, 1.6:1 | 51.9%, 2,234.4 x 1,398.6 um | same | fixed at RTL freeze |
-| Logic cells (plan corrected to about 54,000 at N = 3) | nearest of N = 3 to 6 | 53,832 at N = 3 | | synthesis of run 016 |
-| Rebuild to GDS from a clean checkout | | 1:46:41 at 8 threads | | 016 |
+| Logic cells (plan corrected to about 54,000 at N = 3) | nearest of N = 3 to 6 | 53,832 at N = 3 | same | synthesis of run 016 |
+| Rebuild to GDS from a clean checkout | | 1:46:41 at 8 threads | | run 016 |
 
 What is closed: function (bench, gate-level simulation, coverage, mutants, equivalence, the RTL check),
 crossings, design review row 12 (`test=reset_ahb_release`, seen to fail with the returned view bypassed),
-placement, routing, LVS, the power grid and IR drop, antennas in both revisions, constraints and exceptions,
-hold in both modes, the port budgets of both revisions, revision B's frozen items (no clock net changed),
-the floorplan, scan and reset checks, and CI (`.ci/run` in a fresh clone with an empty HOME: 6 passed,
-10 min 1 s). What is open: setup at the slow corner, the clk_smp insertion delay and skew targets, clock-pin
-slew at three pins, and slew and capacitance on 33 and 54 pins, in both revisions.
+placement, routing, DRC, LVS, the power grid and IR drop, antennas, constraints and exceptions, hold in both
+modes at every corner, the port budgets of both revisions, revision B's frozen items and its 4% goal, the
+floorplan, scan and reset checks, the views, and CI (`.ci/run` in a fresh clone with an empty HOME).
 
-Known weaknesses: the clock tree builder balances one clk_smp tree over both logic bands without seeing that
-no vertical layer crosses the middle row of SRAMs, so branches that join the bands are routed round the
-macros (runs 012, 013, 015); this decides the clock targets and the worst setup paths. A tree for each band,
-tried three ways, did not build a usable tree (run 013). The flow's own clock figures are from its
-extraction after the post-route stage, which read 0.1 to 0.2 ns above `make check-clock-tree` on sign-off's
-parasitics in run 010. One fit-engine net keeps 3.97 ns of slew through both repair rounds. The generated
-tables of the integration notes still come from run 010's database and say so. The block is flat, so flat
-timing across a hierarchy does not apply.
+What is open, in both revisions: setup at the slow corner in func (-0.530 ns), the clk_smp insertion delay
+and skew targets (3.656 and 1.397 ns), clock-pin slew at three pins, and slew and capacitance on 33 and 54
+pins. Each is listed in `signoff/pending` with its figure and cause.
+
+Known weaknesses and what the runs after the release found:
+
+- The setup misses of every run since run 011 are on the fit engine, whose registers the placer splits
+  across the middle row of SRAMs: 95 of its 535 registers lie in the main band above DL2 and the rest in the
+  estimator band below, and 377 signal nets join cells on both sides of that row with every pin east of the
+  west opening, against two 20 um gaps between its macros (run 018). No vertical layer crosses an SRAM, so
+  those nets are routed round the row. Closing setup needs the estimator's logic kept to one side of the row,
+  or vertical channels through it sized to those nets: a floorplan change, with its own review.
+- The clock tree builder balances one clk_smp tree over both logic bands, and two of its nets join them
+  across the middle row (run 016). A trunk through the west opening with one tap for each band, built by the
+  builder below the taps (run 017, commit 715d2e5), read 1.99 ns insertion and 0.23 ns skew on global-route
+  parasitics against 3.48 and 1.13 for the single tree, but in the clean build (run 018) the global-route
+  stage's setup repair stuck at -1.855 ns on the split fit engine and the stage stopped on congestion. It is
+  not in the release flow.
+- Post-route sizing of the electrical misses' drivers took the slew and capacitance misses from 33 and 54 to 4
+  and 1 (run 019), but it resized registers, whose clock pins then left the kept clock wires: 14 clock leaf nets
+  were open. It is not in the release flow; a version that buffers registers instead of resizing them is
+  on branch `eco-sizing` (run 020).
+- The global-route stage names its congestion report inside braces, so the name is never substituted; a
+  stage whose incremental route finds overflow stops on that name (ODB-0269, run 018) instead of writing the
+  report.
+- The flow's own clock figures come from its extraction after the post-route stage and read about 0.1 to
+  0.2 ns above `make check-clock-tree` on sign-off's parasitics. The block is flat, so flat timing across a
+  hierarchy does not apply.
 
 ## Tools
 
@@ -81,7 +108,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the bench's bad-input case (`make bench-cases`); the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
 | `make revb` | Revision B from revision A's final database into `build/rengo_ire/revb/` (database, DEF, netlist, GDS, SPEF by corner) |
-| `make signoff` | Everything from a clean checkout to GDS, revision B by ECO and the views of both revisions, then both `signoff run`s side by side and the project's own checks (the build to GDS took 1:46:41 at 8 threads in run 016); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to GDS, revision B by ECO and the views of both revisions, then the two `signoff run`s one after the other and the project's own checks (the build to GDS took 1:46:41 at 8 threads in run 016); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make views` | The hand-off views of each revision (GDS, abstract, timing models and parasitics at three corners, netlist, constraints, pin order) into `build/rengo_ire/views/`, checked against the database |
 | `make integration-doc VIEWS_LABEL="run NNN"` | Regenerates the pin, clock and scan tables of the integration notes from the views |
 | `bash tests/run_bench.sh` | The twelve bench runs in Verilator, for quick use |
