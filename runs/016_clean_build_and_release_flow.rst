@@ -40,3 +40,13 @@ Slack by mode and corner, both revisions (ns)::
    shift  typ_1p20V_25C     +5.001    +5.001    +0.209
    shift  fast_1p32V_m40C   +5.667    +5.667    +0.096
 
+
+After the run
+-------------
+
+Run 016's databases are release 1.0's. At commit c356652, with the pending list that no longer holds run
+010's antenna row, ``signoff run signoff/rengo_ire.toml --only antenna`` and the same for
+``signoff/rengo_ire_revb.toml`` on this build folder both passed (43 s and 41 s, each with its own ``--out``),
+and ``scripts/pin_order.py check`` on the views of both revisions passed (167 signal pins, 0 differences).
+The integration notes' generated tables were written from these views with ``make integration-doc``'s
+commands and the label "run 016".
