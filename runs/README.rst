@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow, on the RTL named in its record, which also says whether its build folder
-started empty (runs 011, 012, 015 and 017 are development builds, stage by stage). Slack is in
+started empty (runs 011, 012, 015, 017 and 020 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
 ns at the slow corner for setup and the fast corner for hold, with ideal clocks before the clock tree.
 Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay empty until routing.
 
@@ -26,3 +26,5 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    016_clean_build_and_release_flow, signoff, -0.530, -10.3, 2.950, 0.0, 0.096, 0, 0, 1.093
    017_band_trunks, cts, 0.070, 0.0, 3.274, 0.0, 0.149, , , 
    018_band_trunks_clean_build, grt, -1.855, -224.5, , , , , , 
+   019_post_route_sizing, signoff, -0.788, -12.6, 2.950, 0.0, 0.087, 0, 0, 
+   020_post_route_buffering_registers, eco, -0.427, , , , 0.100, , , 
