@@ -16,7 +16,8 @@ maze routing") on ``net26081``, from ``rebuffer26089`` at (1761, 416) um below D
 (1756, 590) um above it, one more net of the fit engine across the middle row. The make exited 2 after 19
 minutes; nothing was extracted or signed off.
 
-The trial is not in the release flow. It shows that the registers' clock pins no longer move (no clock net
-changed its pins, the stage's own check), and that the fit engine's nets across the middle row also reach
-the router's maze search in the post-route stage. The same fault in the flow's earlier stages was met on a
+The trial is not in the release flow. It did not get as far as showing whether every clock wire stayed
+connected (sign-off's routing and LVS checks read that; the stage's own check compares pin names, not places).
+It shows that the fit engine's nets across the middle row also reach the router's maze search in the
+post-route stage. The same fault in the flow's earlier stages was met on a
 clock net with a non-default rule; this net has none.
