@@ -160,7 +160,7 @@ The first four come from the runs after the release database; the rest hold for 
   global-route parasitics (run 017) but did not pass the global-route stage on this placement (run 018).
 * The post-route stage leaves 33 slew and 54 capacitance misses. Sizing their drivers on the extracted wires
   cleared most of them but moved resized registers off their kept clock wires (run 019); a version that
-  buffers registers instead is a trial (run 020), outside the release flow.
+  buffers registers instead stopped on a router fault (GRT-0183) on a fit-engine net across DL2 (run 020).
 * The global-route stage gives its congestion report's name inside braces, so the name is not substituted,
   and a stage whose incremental route finds overflow stops on it (ODB-0269) instead of writing the report.
 

@@ -87,7 +87,8 @@ Known weaknesses and what the runs after the release found:
 - Post-route sizing of the electrical misses' drivers took the slew and capacitance misses from 33 and 54 to 4
   and 1 (run 019), but it resized registers, whose clock pins then left the kept clock wires: 14 clock leaf nets
   were open. It is not in the release flow; a version that buffers registers instead of resizing them is
-  on branch `eco-sizing` (run 020).
+  on branch `eco-sizing`; its run (020) stopped in the stage's antenna round on a router fault (GRT-0183) on
+  another fit-engine net across DL2.
 - The global-route stage names its congestion report inside braces, so the name is never substituted; a
   stage whose incremental route finds overflow stops on that name (ODB-0269, run 018) instead of writing the
   report.
