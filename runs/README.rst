@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow, on the RTL named in its record, which also says whether its build folder
-started empty (runs 011, 012, 015, 017 and 020 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
+started empty (runs 011, 012, 015, 017, 020 and 021 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
 ns at the slow corner for setup and the fast corner for hold, with ideal clocks before the clock tree.
 Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay empty until routing.
 
@@ -28,3 +28,4 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    018_band_trunks_clean_build, grt, -1.855, -224.5, , , , , , 
    019_post_route_sizing, signoff, -0.788, -12.6, 2.950, 0.0, 0.087, 0, 0, 
    020_post_route_buffering_registers, eco, -0.427, , , , 0.100, , , 
+   021_estimator_region, grt, 0.049, 0.0, 2.833, 0.0, 0.150, 0, , 

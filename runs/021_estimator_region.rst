@@ -1,0 +1,43 @@
+021 The estimator's logic held in the estimator band, with the band trunks
+==========================================================================
+
+Development build on branch ``estimator-region`` (commits a1f5d9b to 481963c): run 016's synthesis, floorplan
+and power grid copied into an empty build folder, then ``make build/rengo_ire/6_1_grt.odb THREADS=8`` from
+global placement on. The branch adds to HEAD's flow a placement region for global placement, the band trunks
+of run 017 (commit 715d2e5) and the global-route stage's congestion report name, substituted. Each step was
+judged on crossing-net counts after placement and on the global-route stage.
+
+Steps
+-----
+
+1. The registers of the fit engine, the linear fit and the lag products in a region that spans the estimator
+   band (the band between the south row and the middle row, less the SRAMs' 10 um halo), the region holding
+   its cells directly: the placer did not read it, and placement was run 018's (95 fit-engine registers above
+   DL2).
+2. The same registers in a group of that region: the placer held them in the band, but the detailed placer
+   then failed on five repair buffers placed round the region (DPL-0036). The region is now removed after
+   global placement, so the later stages only move its cells locally. With the registers alone in the band,
+   the placer drew their gates out of it: 981 nets crossed the middle row east of the west opening (run 018:
+   377), most of them the fit engine's.
+3. The group holds each register's input cone too (the gates back to the registers, SRAMs and ports that
+   feed it, since the gates of a flat netlist carry no unit's name), and the capture and the tracking loop
+   join the fit engine, the linear fit and the lag products: 13,545 cells, 1,342 of them registers.
+
+Result of step 3 (placement to global route, 13 min 21 s at 8 threads):
+
+==================================================== =================== ===================================
+Figure                                               Run 016             Run 021, step 3
+==================================================== =================== ===================================
+Fit-engine registers above / below the middle row    95 / 438            0 / 535
+Nets across the middle row east of the west opening  377                 310
+Clock tree at the clock-tree stage (estimate)        2.290 ns, 0.327 ns  1.713 ns, 0.178 ns (band trunks)
+Setup at the slow corner after the clock tree        +0.024 ns           +0.074 ns
+Global route, first round, before setup repair       -5.475 ns           -4.483 ns
+Global route, first round, after setup repair        -0.185 ns, 5 ends   +0.050 ns, 0 ends
+Global route, stage end (slow, func)                 -0.292 ns           +0.049 ns
+Hold at the stage end, func and shift                0 misses            0 misses (+0.150 ns at fast)
+Global-route overflow                                0                   0 (30.4% usage)
+==================================================== =================== ===================================
+
+The remaining crossing nets are mostly the fit engine's results to the main band and the cordic's outputs
+to the linear fit, register to register.
