@@ -21,7 +21,8 @@ Steps
    377), most of them the fit engine's.
 3. The group holds each register's input cone too (the gates back to the registers, SRAMs and ports that
    feed it, since the gates of a flat netlist carry no unit's name), and the capture and the tracking loop
-   join the fit engine, the linear fit and the lag products: 13,545 cells, 1,342 of them registers.
+   join the fit engine, the linear fit and the lag products: 13,545 cells, 1,342 of them by name (the
+   registers, and the four capture SRAMs, which stay where the floorplan puts them).
 
 Result of step 3 (placement to global route, 13 min 21 s at 8 threads):
 
