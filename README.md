@@ -76,8 +76,10 @@ Known weaknesses and what the runs after the release found:
   across the middle row of SRAMs: 95 of its 535 registers lie in the main band above DL2 and the rest in the
   estimator band below, and 377 signal nets join cells on both sides of that row with every pin east of the
   west opening, against two 20 um gaps between its macros (run 018). No vertical layer crosses an SRAM, so
-  those nets are routed round the row. Closing setup needs the estimator's logic kept to one side of the row,
-  or vertical channels through it sized to those nets: a floorplan change, with its own review.
+  those nets are routed round the row. Run 021 (branch `estimator-region`, a development build after the
+  release) holds the estimator's logic in the estimator band for global placement and uses the band trunks
+  below: its global-route stage ended at +0.049 ns setup at the slow corner with no overflow, against
+  -0.292 ns for run 016. It is not in the release flow; its record gives how far it got.
 - The clock tree builder balances one clk_smp tree over both logic bands, and two of its nets join them
   across the middle row (run 016). A trunk through the west opening with one tap for each band, built by the
   builder below the taps (run 017, commit 715d2e5), read 1.99 ns insertion and 0.23 ns skew on global-route
