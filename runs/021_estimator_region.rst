@@ -42,3 +42,27 @@ Global-route overflow                                0                   0 (30.4
 
 The remaining crossing nets are mostly the fit engine's results to the main band and the cordic's outputs
 to the linear fit, register to register.
+
+Route and post-route stages
+---------------------------
+
+The build went on with ``make gds power-sources THREADS=8`` (detailed route, post-route stage and GDS; the
+flow's own extraction, slow corner):
+
+========================================= =========================== ===========================
+Figure                                    Routed                      After the post-route stage
+========================================= =========================== ===========================
+Setup, func, slow                         -0.688 ns, TNS -3.88        -0.574 ns, TNS -2.81
+Hold, func and shift, every corner        +0.354 (slow), +0.106 (fast) +0.358 (slow), +0.117 (fast)
+clk_smp insertion, skew (late arrivals)   1.951 ns, 0.299 ns          2.004 ns, 0.311 ns
+hclk insertion, skew                      0.498 ns, 0.021 ns          0.502 ns, 0.021 ns
+Slew, capacitance, fanout pins over       11, 18, 3                   26, 23, 2
+Antennas after the stage's repair rounds  0                           0
+========================================= =========================== ===========================
+
+Run 016's final figures in the same extraction: setup -0.530 ns, clk_smp 3.839 ns and 1.467 ns, 33 slew and
+54 capacitance pins. The post-route stage repaired setup to +0.054 ns on its own view and rerouted 170 nets
+(run 016: 469); the router changed the wires of 6 of the 1,123 clock nets. The worst path is now in the
+register file, from ``u_regs.access_write_q`` through its write-enable fanout to ``u_regs.res_start_freq_q[8]``,
+whose last two nets carry 0.93 and 1.68 ns: the register file's registers are spread over both bands, next to
+the units that read them.
