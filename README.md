@@ -64,7 +64,8 @@ What is closed: function (bench, gate-level simulation, coverage, mutants, equiv
 crossings, design review row 12 (`test=reset_ahb_release`, seen to fail with the returned view bypassed),
 placement, routing, DRC, LVS, the power grid and IR drop, antennas, constraints and exceptions, hold in both
 modes at every corner, the port budgets of both revisions, revision B's frozen items and its 4% goal, the
-floorplan, scan and reset checks, the views, and CI (`.ci/run` in a fresh clone with an empty HOME).
+floorplan, scan and reset checks, the views, and CI (`.ci/run` in a fresh clone of commit 86c023e with an
+empty HOME: 6 passed, 9 min 6 s).
 
 What is open, in both revisions: setup at the slow corner in func (-0.530 ns), the clk_smp insertion delay
 and skew targets (3.656 and 1.397 ns), clock-pin slew at three pins, and slew and capacitance on 33 and 54
