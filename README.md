@@ -22,9 +22,9 @@ RTL and sign-off configuration equal commit aadbe6a's, so `make signoff` on it r
 The release note (`doc/release.rst`) gives the same figures and the known weaknesses.
 
 Both verdicts are **SIGNOFF FAIL**. Revision A passes 25 checks and revision B 26, DRC, LVS, IR drop,
-equivalence and gate-level simulation among them, and for B the frozen items and the 4% goal. Open in both:
-slack (setup at the slow corner), electrical (slew and capacitance) and clocks (clock-pin slew at three pins);
-every open item is in `signoff/pending`. The antenna check failed in run 016 only because that commit's
+equivalence and gate-level simulation among them, and for B the frozen items and the 4% goal. In both,
+sign-off reports slack (setup at the slow corner) and electrical (slew and capacitance) as open, and clocks
+(clock-pin slew at three pins) and antenna as failed; every item that is not met is in `signoff/pending`. The antenna check failed in run 016 only because that commit's
 pending list still held run 010's antenna row; `signoff run ... --only antenna` on run 016's databases with the
 current list passes for both revisions (run at commit c356652).
 
