@@ -66,3 +66,26 @@ Run 016's final figures in the same extraction: setup -0.530 ns, clk_smp 3.839 n
 register file, from ``u_regs.access_write_q`` through its write-enable fanout to ``u_regs.res_start_freq_q[8]``,
 whose last two nets carry 0.93 and 1.68 ns: the register file's registers are spread over both bands, next to
 the units that read them.
+
+Sign-off of revision A
+----------------------
+
+``make signoff-command THREADS=8`` (without ``--record``), then ``make check-clock-tree THREADS=4`` by hand,
+on this build folder; revision B, the views and the other checks were not run.
+
+- Clocks: every item passes, clock-pin slew at the typical corner included (run 016: 664 ps at three
+  pins); the check failed only because the pending row ``rengo_ire:clocks`` had nothing left under it.
+  ``make check-clock-tree`` on sign-off's parasitics: clk_smp insertion 1.908 ns and skew 0.296 ns (targets
+  3.0 and 0.6, aims 2.85 and 0.55: met), hclk 0.478 ns and 0.020 ns.
+- Slack: setup -0.574 ns at the slow corner in func, 25 of 12,630 endpoints, TNS -2.81 (run 016: -0.530 ns,
+  54 endpoints, -10.34), on ``u_regs.access_write_q`` to ``u_regs.res_start_freq_q[8]``; every other slack
+  item, hold in both modes at every corner among them, passes.
+- Electrical: 26 slew pins at slow (worst ``fanout24601/A`` 4.05 ns) and 23 capacitance pins at slow in func
+  (worst ``u_estimator.u_capture.g_bank[3].u_ram.rdata[6]/Q`` 371 fF), 26 in shift (``fanout24602/X`` 625 fF);
+  run 016: 33 and 54.
+- Routing, LVS and parasitics fail on one open clock leaf net of the capture gate's tree,
+  ``clknet_5_23__leaf_u_estimator.u_capture.g_bank[0].u_ram.clk`` (``g_bank[3].u_ram.rdata[5]/CLK`` cut off);
+  it is one of the six clock nets whose wires the router changed in the post-route stage, whose code is run
+  016's. The clock figures above read that net with partial parasitics.
+- Antenna, DRC (see below), IR drop, power, equivalence, gate-level simulation, bench, coverage, mutants,
+  crossings, constraints and exceptions: pass, except as noted.
