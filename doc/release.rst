@@ -154,7 +154,9 @@ The first four come from the runs after the release database; the rest hold for 
   of SRAMs (95 of 535 above DL2), with 377 signal nets joining cells on both sides of that row east of the
   west opening against two 20 um gaps (run 018). No vertical layer crosses an SRAM, so those nets are routed
   round the row. Closing it needs the estimator's logic kept to one side, or vertical channels through the
-  row sized to those nets.
+  row sized to those nets. A development build that holds the estimator's logic in its band for global
+  placement, with a clock tree for each band (run 021), met the clock targets (1.908 ns, 0.296 ns) and left
+  setup at -0.574 ns on 25 endpoints, on a register-file path; it is not in this release.
 * The ``clk_smp`` tree joins the two logic bands across the middle row, which decides its insertion delay and
   skew. A tree with a trunk through the west opening and one tap for each band met both targets with room on
   global-route parasitics (run 017) but did not pass the global-route stage on this placement (run 018).

@@ -28,4 +28,4 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    018_band_trunks_clean_build, grt, -1.855, -224.5, , , , , , 
    019_post_route_sizing, signoff, -0.788, -12.6, 2.950, 0.0, 0.087, 0, 0, 
    020_post_route_buffering_registers, eco, -0.427, , , , 0.100, , , 
-   021_estimator_region, grt, 0.049, 0.0, 2.833, 0.0, 0.150, 0, , 
+   021_estimator_region, signoff, -0.574, -2.8, 2.901, 0.0, 0.117, 0, , 

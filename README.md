@@ -80,7 +80,10 @@ Known weaknesses and what the runs after the release found:
   those nets are routed round the row. Run 021 (branch `estimator-region`, a development build after the
   release) holds the estimator's logic in the estimator band for global placement and uses the band trunks
   below: its global-route stage ended at +0.049 ns setup at the slow corner with no overflow, against
-  -0.292 ns for run 016. It is not in the release flow; its record gives how far it got.
+  -0.292 ns for run 016. Revision A's sign-off on it: clocks pass (clock-pin slew included), and
+  `make check-clock-tree` reads clk_smp insertion 1.908 ns and skew 0.296 ns; setup -0.574 ns on 25
+  endpoints (TNS -2.81) on a register-file write path; 26 slew and 23 capacitance pins; one clock leaf net
+  left open by the post-route stage's reroute, so routing and LVS fail. It is not in the release flow.
 - The clock tree builder balances one clk_smp tree over both logic bands, and two of its nets join them
   across the middle row (run 016). A trunk through the west opening with one tap for each band, built by the
   builder below the taps (run 017, commit 715d2e5), read 1.99 ns insertion and 0.23 ns skew on global-route
