@@ -17,7 +17,8 @@ maze routing") on ``net26081``, from ``rebuffer26089`` at (1761, 416) um below D
 minutes; nothing was extracted or signed off.
 
 The trial is not in the release flow. It did not get as far as showing whether every clock wire stayed
-connected (sign-off's routing and LVS checks read that; the stage's own check compares pin names, not places).
+connected (sign-off's routing and LVS checks read that; the stage's own check compares pin names, not places). Its flow change is
+``runs/patches/020_post_route_buffering_registers.patch``.
 It shows that the fit engine's nets across the middle row also reach the router's maze search in the
 post-route stage. The same fault in the flow's earlier stages was met on a
 clock net with a non-default rule; this net has none.

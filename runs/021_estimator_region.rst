@@ -3,7 +3,8 @@
 
 Development build on branch ``estimator-region`` (commits a1f5d9b to 481963c): run 016's synthesis, floorplan
 and power grid copied into an empty build folder, then ``make build/rengo_ire/6_1_grt.odb THREADS=8`` from
-global placement on. The branch adds to HEAD's flow a placement region for global placement, the band trunks
+global placement on (the flow change is ``runs/patches/021_estimator_region.patch``). The branch adds to the release
+flow a placement region for global placement, the band trunks
 of run 017 (commit 715d2e5) and the global-route stage's congestion report name, substituted. Each step was
 judged on crossing-net counts after placement and on the global-route stage.
 
