@@ -12,8 +12,9 @@ Release 1.0 delivers revision A and revision B. Revision B moves the DAC bus to 
 edge and tightens the sample input and DAC output budgets, as an ECO on revision A's routed database.
 **Neither revision is signed off**: both sign-off verdicts are SIGNOFF FAIL, with setup at the slow corner,
 slew and capacitance, and clock-pin slew open, and the clock insertion and skew targets of ``clk_smp``
-missed. The release goes out from the best routed database so far, that of run 016, with every open item
-listed below and in ``signoff/pending``.
+missed. The release goes out from run 016's database, the best so far that passes routing, DRC and LVS in both
+revisions (run 021 meets the clock targets but has an open clock net and covers revision A only), with every
+open item listed below and in ``signoff/pending``.
 
 Delivery
 --------
