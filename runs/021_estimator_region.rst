@@ -88,5 +88,9 @@ on this build folder; revision B, the views and the other checks were not run.
   ``clknet_5_23__leaf_u_estimator.u_capture.g_bank[0].u_ram.clk`` (``g_bank[3].u_ram.rdata[5]/CLK`` cut off);
   it is one of the six clock nets whose wires the router changed in the post-route stage, whose code is run
   016's. The clock figures above read that net with partial parasitics.
-- Antenna, DRC (see below), IR drop, power, equivalence, gate-level simulation, bench, coverage, mutants,
-  crossings, constraints and exceptions: pass, except as noted.
+- Antenna, DRC (2,025 s), IR drop, power, equivalence, gate-level simulation, bench, coverage, mutants,
+  crossings, constraints and exceptions pass. The record check failed because two figures moved from run
+  016's recorded ones: cell area 1.066 mm2 (1.093) and power 69.4 mW (74.6).
+
+Verdict: SIGNOFF FAIL, 23 checks passed; failed routing, LVS, parasitics (the one open clock net), clocks
+(the pending row only) and record; open slack and electrical.
