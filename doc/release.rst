@@ -35,7 +35,7 @@ generated tables come from run 016's views.
      - run 016, by ECO on revision A's database
    * - Commit
      - 15b40b0 to GDS, aadbe6a for the views and sign-off (no stage input changed between them); the release
-       commit, tagged ``release-1.0``, has the same flow inputs
+       commit, tagged ``release-1.0``, has the same stage scripts, constraints, RTL and sign-off configuration
      - aadbe6a
    * - Sign-off verdict
      - SIGNOFF FAIL, 25 checks passed

@@ -17,8 +17,10 @@ clean build: `make gds power-sources THREADS=8` in a fresh clone of commit 15b40
 empty build folder to GDS in 1:46:41, and `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit aadbe6a,
 which changes none of revision A's stage inputs, built revision B by ECO and the views of both revisions, and
 ran both sign-offs and the project's checks (revision B's sign-off, killed once when the machine ran out of
-memory, was run again alone). The release commit is the one tagged `release-1.0`; its flow, constraints,
-RTL and sign-off configuration equal commit aadbe6a's, so `make signoff` on it rebuilds run 016's databases.
+memory, was run again alone). The release commit is the one tagged `release-1.0`; its stage scripts,
+constraints, RTL and sign-off configuration equal commit aadbe6a's, so `make signoff` on it rebuilds run 016's
+databases. Since aadbe6a, the Makefile runs the two sign-offs one after the other, the pending list has been
+updated, and a clock probe script that no stage uses (`flow/clock_probe.tcl`) has been added.
 The release note (`doc/release.rst`) gives the same figures and the known weaknesses.
 
 Both verdicts are **SIGNOFF FAIL**. Revision A passes 25 checks and revision B 26, DRC, LVS, IR drop,
