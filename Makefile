@@ -371,7 +371,7 @@ CHECK_FLOORPLAN = $(RUN_ODB_PYTHON) scripts/check_floorplan.py
 
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_scan.odb
 	$(CHECK_FLOORPLAN) $(BUILD)/2_floorplan.odb --start
-	$(CHECK_FLOORPLAN) $(BUILD)/4_2_scan.odb --chains
+	$(CHECK_FLOORPLAN) $(BUILD)/4_2_scan.odb --chains --held
 	@echo "check-floorplan: settings off target must fail"
 	$(CHECK_FLOORPLAN) $(BUILD)/2_floorplan.odb --start --override tests/cases/floorplan_settings.toml \
 	  > $(LOGS)/case_settings.log 2>&1; test $$? -eq 1
@@ -384,6 +384,10 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_scan.odb
 	$(RUN_OPENROAD) tests/cases/macro_against_rule.tcl > $(LOGS)/case_macro.log 2>&1
 	$(CHECK_FLOORPLAN) $(BUILD)/cases/macro_against_rule.odb >> $(LOGS)/case_macro.log 2>&1; test $$? -eq 1
 	grep "FAIL macro g_echo.*2.*u_delay_line.u_macro: pins face the main band" $(LOGS)/case_macro.log
+	@echo "check-floorplan: a held register outside the estimator band must fail"
+	$(RUN_OPENROAD) tests/cases/register_out_of_band.tcl > $(LOGS)/case_held.log 2>&1
+	$(CHECK_FLOORPLAN) $(BUILD)/cases/register_out_of_band.odb --held >> $(LOGS)/case_held.log 2>&1; test $$? -eq 1
+	grep "FAIL held units: registers in the estimator band: 1 of" $(LOGS)/case_held.log
 
 # CI: the flow through global placement and scan stitching, held to its constraints, macros and supplies
 ci-place: $(BUILD)/4_2_scan.odb check-floorplan

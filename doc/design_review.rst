@@ -168,3 +168,74 @@ Rows 14 to 19 are the faults that this reading showed.
      - low
      - The block takes 1.5% (16 mV) per rail, the top the rest (specification, Power grid).
      - sign-off item ``ir`` (block drop 0.17% in run 010)
+
+The placement of the estimator's logic in its band and the ``clk_smp`` trunk with a tap for each band
+(specification, sections Floorplan and Clock structure) were read again before their first routed run, with only
+the requirements, the plan and the specification in hand. Rows 20 to 26 are the faults that this reading showed.
+The figures in the last two columns come from the placement probes of run 022.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - Holding the tracking loop in the estimator band moves its inputs from the NCO and the register file
+       (about 60 nets) and its three 24-bit products across the middle row, about 130 more nets through the
+       west opening, which would then be 93% full before the clock trunk.
+     - medium
+     - The loop's correction registers stay free (row 21), so its products cross register to register. Global
+       route of the placement probes shows no overflow on any layer, at 31.5% usage.
+     - flow: ``6_grt_overflow.txt``, run 022
+   * - 21
+     - If the loop's correction registers are held in the estimator band, the NCO's one-cycle accumulate
+       (frequency, slope and correction) starts about 0.6 to 0.9 mm round the row's west end, on the other
+       band's clock tree. The first global route of probe a began with its worst path there
+       (``u_synth.u_nco.freq_q[4]``, -3.53 ns before repair).
+     - high
+     - The correction registers (``u_loop.corr_``) are left free (``place.estimator_free``), so they are
+       placed beside the NCO and the crossing moves to the registered products.
+     - sign-off setup at the slow corner; run 023
+   * - 22
+     - The band was sized from the logic share without the tracking loop and the result snapshot, so the
+       held logic could need 55 to 59% cell density against about 36% elsewhere.
+     - medium
+     - None needed. Measured after global route in probe b: 43.1% of the band's rows hold cells (run 016:
+       47.5%, since the main band's logic spilled into it then), 48.7% above the middle row.
+     - run 022 record
+   * - 23
+     - The band given to the reading, y 143.9 to 420.9 um, seemed to reach into DL2 and its halo east of
+       x = 1,473 um.
+     - low
+     - Not a fault of the layout: those figures are die coordinates, and 420.9 um is DL2's halo edge (its base
+       is 430.9 um in die coordinates, 415.8 um in core coordinates). The region is built from the macros'
+       halo edges, and the specification states it so.
+     - ``make check-floorplan`` (``--held``)
+   * - 24
+     - The floorplan check's new rule reads only registers, and only after global placement, which holds them
+       by construction. It ignores the held gates, the final placement and the nets that still cross the
+       middle row (about 310).
+     - medium
+     - The rule is seen to fail on run 016's placement (388 of 1,448 registers outside the band) and on a
+       moved register (test case). The crossing-net count and the final placement are not checked by it;
+       this stays open and the run records give the counts.
+     - ``make check-floorplan``; open
+   * - 25
+     - Paths between the bands share the clock path only down to the taps, about 2.5 ns of separate insertion
+       at the slow corner each side. The 5% OCV then costs about 0.25 ns of setup at slow and 0.1 ns of hold
+       at fast, and the trees are delayed to each other at one corner only.
+     - medium
+     - Sign-off times these paths with 5% OCV at every corner in both modes, and the post-route stage
+       repairs hold in both modes at every corner. Balancing the band trees at both corners is not done.
+     - sign-off setup and hold; open for balancing
+   * - 26
+     - Revision B freezes the tree, so an offset between the band trees that a later ECO exposes could only
+       be mended with data-path cells out of the 4% budget.
+     - low
+     - Revision B's latency check compares every sink's latency with revision A's (tolerance 5 ps), and
+       its sign-off repeats setup and hold at every corner.
+     - ``make check-revb-latency``; revision B sign-off

@@ -308,6 +308,18 @@ where it crosses the line of the middle row, and global routing of this floorpla
 (run 011). No per-sample path between
 two units of the main band crosses a macro line.
 
+Global placement holds the estimator's own logic in the estimator band: the registers of the fit engine, the
+linear fit, the lag products, the capture, the start and end delay registers, the tracking loop and the register
+file's result snapshot, which the fit engine writes, together with the gates of each register's input cone back
+to the registers, SRAMs and ports that feed it (about 14,000 cells). The band is the region between the
+south row's halo and the middle row's halo, and the hold lasts for global placement only; legalization and the
+later stages move these cells locally. Without it the placer split the fit engine across the middle row (run 018:
+95 of its 535 registers above DL2, 377 nets across the row east of the opening), and the register file's result
+registers, placed in the main band, took the fit engine's results round the west end of the row and back (run 021:
+setup -0.574 ns on ``u_regs.res_start_freq_q``). The unit list is ``place.estimator_units`` in
+``flow/settings.toml``; the floorplan check holds every register of those units in the band after global
+placement.
+
 ``scripts/plan.py`` places the rows for N = 3 and stops for other channel counts, which need a new
 floorplan. The floorplan check holds the placed design to these rules: capture banks in the south row with
 pins up, every delay line and table facing the main band, nothing inside it, the west opening, the north
@@ -331,9 +343,13 @@ Clock structure
 
 Both clocks enter at the southwest corner. The target is an insertion delay of 3.0 ns or less and a
 skew of 0.6 ns or less per domain at the slow corner. The farthest ``clk_smp`` sinks (northeast rows) lie about 3.56 mm
-of wire from the entry, so the tree is a trunk on Metal4 and Metal5 towards the die center, then a balanced
-tree with leaf clusters of at most 8 (the kit's fanout limit). Each channel's
-clock gate sits at its channel's tap, and the gate cell drives a buffer. Clock nets take no non-default
+of wire from the entry. No vertical layer crosses an SRAM, so a single balanced tree joins sinks of both bands
+only by wires round the west end of the middle row (runs 012 and 013: two such nets added about 1.2 ns).
+``clk_smp`` therefore has a trunk built by the flow: a root buffer beside the port, buffers up the west opening,
+and one tap for each logic band at the band's middle height in the opening. The tree builder then builds one
+balanced tree below each tap, with leaf clusters of at most 8 (the kit's fanout limit), and one for each gated
+branch; the flow delays each band's tree and each gated branch to the latest one's mean arrival. Each channel's
+clock gate sits in its channel's part of the main band, and the gate cell drives a buffer. Clock nets take no non-default
 rule, because the detailed router breaks the wires of such nets that it did not route in the same session
 (run 008). Clock-pin slew is repaired at global route, and the post-route stage leaves every clock wire as
 routed, so the tree that the checks read is the tree that was built. ``hclk`` stays in the

@@ -9,16 +9,20 @@ source flow/rc.tcl
 source flow/flow_sdc.tcl
 set_routing_layers -signal [setting routing min_layer]-[setting routing max_layer] -clock Metal4-Metal5
 
-# Build one tree for each clock from its southwest port
-# The root net runs from the entry to the middle of the sinks, where the balanced tree starts. Leaves take
-# eight sinks at most because of the kit's fanout limit, and the buffer distance keeps the long root and
-# trunk nets within the slew limit. The tool's own rules are left off, because repair after the tree then
-# stops with ODB-0445. Dummy loads are left off too, since the builder finds
-# no layout for its inverter when two corners are loaded (CTS-0118). The builder counts the SRAMs' own clock
-# insertion delay and pads the register tree to match, about 0.8 ns of delay buffers at its root. This is kept,
-# because -no_insertion_delay left the gated branches up to 1.4 ns behind the free registers.
+# Build clk_smp's trunk by hand and one tree for each logic band below it, then hclk's tree
+# Leaves take eight sinks at most because of the kit's fanout limit, and the buffer distance keeps each band's
+# root net within the slew limit. The tool's own rules are left off, because repair after the tree then stops
+# with ODB-0445. Dummy loads are left off too, since the builder finds no layout for its inverter when two
+# corners are loaded (CTS-0118). The builder's padding of the registers to the SRAMs' own clock insertion delay
+# is left off: it put about 1.0 ns of delay buffers ahead of every free register (run 016), while the SRAM read
+# paths, the only ones it serves, had 1.0 ns of slack at the slow corner with ideal clocks.
+source flow/clock_repair.tcl
+estimate_parasitics -placement
+set tree_nets [build_band_trunks]
+detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -clk_nets [join $tree_nets { }] -no_insertion_delay \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 250 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 detailed_placement
@@ -26,13 +30,12 @@ global_connect
 
 # Split clock nets over the kit's fanout limit
 # The builder's root buffer for hclk drove 16 loads (run 007), and sign-off holds clock nets to the limit too.
-source flow/clock_repair.tcl
 split_clock_fanout 8
 
-# Time the built tree and delay each gated branch to the mean arrival of the free registers
+# Time the built trees and delay each band and each gated branch to the latest one's mean arrival
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-delay_early_gates
+balance_band_trees
 detailed_placement
 global_connect
 

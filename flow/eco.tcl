@@ -66,15 +66,128 @@ foreach net [$block getNets] {
   }
 }
 
+# Size up the drivers of the slew and capacitance misses that the extracted wires still show
+# repair_design judges a net by its own estimate of the wire once it has touched it, and after it reported every
+# net repaired, run 016's routed wires still gave 33 slew and 54 capacitance misses: a sg13g2_buf_1 of the
+# scan-enable fanout tree driving 3.97 ns onto a net routed round a macro, and register outputs at 0.36 pF
+# against 0.30. A larger driver of the same function changes no wire, so the extracted parasitics stay valid and
+# each pass reads the misses again on them. Where the function has no larger cell, a buffer beside the driver
+# takes the long wire; that net is routed again. Clock cells are left as built. Each change is written to the file.
+proc next_drive {master} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] && $size > $drive
+        && ($best eq "" || $size < [lindex $best 0])} {
+      set best [list $size $name]
+    }
+  }
+  return [lindex $best 1]
+}
+proc electrical_drivers {} {
+  set drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    # Clock wires and cells stay as built; a clock net's miss is left to the report
+    if {[llength $pin] == 1 && [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] ne "CLOCK"} {
+      dict set drivers [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+proc size_electrical_drivers {path} {
+  set handle [open $path w]
+  set total 0
+  set buffered [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set sized 0
+    foreach driver [electrical_drivers] {
+      set cell [get_cells -of_objects [get_pins $driver]]
+      set name [get_full_name $cell]
+      if {[string match "eco_drive*" $name]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set larger [next_drive $master]
+
+      # Buffer an SRAM output at its pin, so that the macro drives only the buffer's input
+      if {[string match "RM_*" $master]} {
+        if {[dict exists $buffered $driver]} {
+          continue
+        }
+        set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins $driver]] \
+          -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+          -buffer_name eco_drive -net_name eco_drive_net
+        dict set buffered $driver 1
+        puts $handle "pass $pass: $driver on $master, sg13g2_buf_2 put at the pin"
+        incr sized
+        continue
+      }
+      # A register keeps its size: a larger one is wider, the legalizer moves it, and its clock pin leaves the
+      # clock wire that this stage keeps (run 019: 34 registers resized, 14 clock leaf nets open)
+      set clocked [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]]
+      if {$larger eq "" || $clocked} {
+        # No larger cell of the function, or a register: a buffer beside the driver takes the long wire. The timer keeps the
+        # extracted wire on the driver's pin until the net is extracted again, so the driver is not read again.
+        if {[dict exists $buffered $name]} {
+          continue
+        }
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
+        dict set buffered $name 1
+        puts $handle "pass $pass: $name $master [expr {$clocked ? {is a register} : {has no larger drive}}], sg13g2_buf_4 put beside it"
+        incr sized
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      puts $handle "pass $pass: $name $master -> $larger"
+      incr sized
+    }
+    incr total $sized
+    if {!$sized} {
+      break
+    }
+  }
+  close $handle
+  puts "eco: $total drivers sized up on the extracted wires"
+}
+
 # Repair slew, capacitance and fanout, then setup, then hold in both modes
 # Setup repair removes and resizes buffers, which left new slew and capacitance misses, so the electrical repair
 # runs once more. Setup repair inserts no buffers here: it places them on the straight line between pins, and
 # nets across the spine are then routed round it (run 009: setup from -1.45 to -2.95 ns after such buffers);
 # sizing the drivers of the long routed nets needs no new wire.
+# Registers and latches keep their size, since a resized one is moved by the legalizer and its clock pin leaves
+# the kept clock wire (run 019: 14 clock leaf nets open; run 021: one). Their cells are barred from every repair
+# step here; dont_touch on the registers instead stops repair_design on a buffer ahead of a register (RSZ-3006).
+set register_cells [get_lib_cells {*/sg13g2_sdfrbp* */sg13g2_sdfbbp* */sg13g2_dfrbp* */sg13g2_dlh* */sg13g2_dll* */sg13g2_lgcp* */sg13g2_slgcp*}]
+set_dont_use $register_cells
 repair_design
 repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_design
+size_electrical_drivers $reports/7_sized.txt
 repair_hold_modes [setting eco hold_margin_ns]
+unset_dont_use $register_cells
 
 # Legalize the new and resized cells with every other cell locked
 set locked {}
@@ -97,6 +210,7 @@ check_placement -verbose
 # Clock nets keep their wires. No clock net has a non-default rule, since the router breaks the wires of such
 # nets that it did not route itself (run 008: 117 of 173 trunk nets left open).
 set changed 0
+set clock_moved {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial]} {
@@ -108,6 +222,16 @@ foreach net [$block getNets] {
     if {$moved} {
       puts "eco: ERROR clock net $name changed its pins"
       exit 1
+    }
+    # A clock net keeps its wire unless one of its cells changed its master or place, in which case the wire no
+    # longer reaches that pin: it is routed again and counted
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getName]
+      if {![info exists placed_before($cell)] || $placed_before($cell) ne [cell_state [$iterm getInst]]} {
+        odb::dbWire_destroy $wire
+        lappend clock_moved $name
+        break
+      }
     }
     continue
   }
@@ -124,7 +248,7 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: wires removed from $changed nets"
+puts "eco: wires removed from $changed nets, and from [llength $clock_moved] clock nets whose cells changed: $clock_moved"
 
 # Route the changed nets globally, then in detail
 # The global router keeps the wires of every other net and routes only the nets without them.
@@ -143,7 +267,12 @@ write_db $build/7_2_droute.odb
 set remaining [check_antennas -report_file $reports/7_antenna.txt]
 set round 0
 while {$remaining > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1
+  # The global router inside the repair can stop on a long net (run 020: GRT-0183 on a net across DL2); the
+  # stage then keeps the route that it has, and the antenna count below and sign-off's antenna check report it
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1} message]} {
+    puts "eco: WARNING antenna repair round [expr {$round + 1}] stopped: $message"
+    break
+  }
   detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
   set remaining [check_antennas -report_file $reports/7_antenna.txt]
   incr round
@@ -159,7 +288,7 @@ foreach net [$block getNets] {
   }
 }
 set handle [open $reports/7_clock_wires.txt w]
-puts $handle "clock nets: [array size clock_wire_before], wires changed by the router: [llength $clock_rerouted]"
+puts $handle "clock nets: [array size clock_wire_before], wires changed by the router: [llength $clock_rerouted], routed again since a cell moved: [llength $clock_moved]"
 foreach name $clock_rerouted {
   puts $handle "  $name"
 }

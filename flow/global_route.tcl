@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Route and record the overflow
-tee -file $reports/6_grt_overflow.txt {global_route -congestion_iterations 100 -congestion_report_file $reports/6_grt_congestion.rpt -verbose}
+tee -file $reports/6_grt_overflow.txt "global_route -congestion_iterations 100 -congestion_report_file $reports/6_grt_congestion.rpt -verbose"
 
 # Repair on global-route parasitics, then legalize and reroute what moved
 # Slew, capacitance and fanout come first, and again after setup repair, which removes and resizes buffers.

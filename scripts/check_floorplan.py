@@ -292,6 +292,33 @@ def check_chains(check, block):
     check.expect(not twice, "chains: each flop once", f"{twice[:3]}")
 
 
+def check_held(check, block, dbu, settings):
+    """The registers of the units that global placement holds in the estimator band lie in that band (between
+    the south row's halo and the middle row's halo), so that their nets do not cross the middle row."""
+    print("check_floorplan: units held in the estimator band")
+    units = settings["place"]["estimator_units"].split()
+    free = settings["place"]["estimator_free"].split()
+    halo = settings["floorplan"]["halo_um"] * dbu
+    core = block.getCoreArea()
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    south = [box for box in macros if box.yMin() <= core.yMin()]
+    middle = [box for box in macros if box.yMin() > core.yMin() and box.yMax() < core.yMax()]
+    if not check.expect(south and middle, "held units: south and middle rows found"):
+        return
+    low = max(box.yMax() for box in south) + halo
+    high = min(box.yMin() for box in middle) - halo
+    registers = [inst for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and tracing.pin(inst, "CLK") is not None
+                 and any(inst.getName().startswith(unit) for unit in units)
+                 and not any(inst.getName().startswith(prefix) for prefix in free)]
+    outside = [inst.getName() for inst in registers
+               if inst.getBBox().yMin() < low or inst.getBBox().yMax() > high]
+    check.expect(registers, "held units: registers found", f"none named {units}")
+    check.expect(not outside, "held units: registers in the estimator band",
+                 f"{len(outside)} of {len(registers)} outside y {low / dbu:.1f} to {high / dbu:.1f} um, {outside[:3]}")
+    print(f"check_floorplan: {len(registers)} registers of {len(units)} held units, {len(outside)} outside the band")
+
+
 def load(design, path):
     """Read a database, or a DEF on the kit's LEF."""
     if path.endswith(".odb"):
@@ -313,6 +340,8 @@ def main():
     parser.add_argument("--start", action="store_true", help="check the starting utilization")
     parser.add_argument("--chains", action="store_true", help="check the stitched scan chains")
     parser.add_argument("--legal", action="store_true", help="check that no placed cell is inside a macro halo")
+    parser.add_argument("--held", action="store_true",
+                        help="check that the held units' registers lie in the estimator band")
     arguments = parser.parse_args()
 
     check = Checker()
@@ -335,6 +364,8 @@ def main():
     check_wires(check, block)
     if arguments.chains:
         check_chains(check, block)
+    if arguments.held:
+        check_held(check, block, dbu, settings)
 
     print(f"check_floorplan: {check.passed} passed, {len(check.failed)} failed")
     sys.exit(1 if check.failed else 0)
