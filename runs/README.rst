@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow, on the RTL named in its record, which also says whether its build folder
-started empty (runs 011, 012, 015, 017, 020 and 021 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
+started empty (runs 011, 012, 015, 017, 020, 021, 022, 024 and 025 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
 ns at the slow corner for setup and the fast corner for hold, with ideal clocks before the clock tree.
 Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay empty until routing.
 
@@ -29,3 +29,7 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    019_post_route_sizing, signoff, -0.788, -12.6, 2.950, 0.0, 0.087, 0, 0, 
    020_post_route_buffering_registers, eco, -0.427, , , , 0.100, , , 
    021_estimator_region, signoff, -0.574, -2.8, 2.901, 0.0, 0.117, 0, , 
+   022_result_snapshot_and_correction, grt, -0.023, -0.02, 2.867, 0.0, 0.084, 0, , 1.608
+   023_clean_build_estimator_band, signoff, -0.452, -10.5, 2.960, 0.0, 0.108, 0, 0, 1.608
+   024_slow_driver_buffers, eco, -0.414, -11.6, 2.960, 0.0, 0.109, , , 
+   025_second_post_route_round, eco, -0.771, -6.2, 2.960, 0.0, 0.104, , , 

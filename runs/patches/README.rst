@@ -13,5 +13,7 @@ The flow changes of development runs, each written by ``git diff`` over ``flow/`
 - ``024_slow_driver_buffers.patch``: ``git diff 68d9fab -- flow/eco.tcl`` on the working tree of run 024.
   A buffer beside each slow driver without a larger size on the setup misses, ahead of setup repair in the
   post-route stage. Not in the flow.
+- ``025_second_post_route_round.patch``: run 024's change, and a new ``flow/close.tcl``, a second round of the
+  post-route stage on the final database and its extraction, with clock-pin slew buffers. Not in the flow.
 
-Apply 020 or 021 with ``git apply`` on commit 86c023e, and 024 on commit 68d9fab, to repeat its run.
+Apply 020 or 021 with ``git apply`` on commit 86c023e, and 024 or 025 on commit 68d9fab, to repeat its run.
