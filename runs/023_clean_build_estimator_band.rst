@@ -83,6 +83,9 @@ The views of both revisions passed the pin-order, abstract and timing-model chec
 (167 signal pins, 0 differences), and the integration notes' generated tables were written from them with the
 label "run 023". Run 023's databases are release 1.1's.
 
+With the pending list of commit db0dd7a, ``signoff run signoff/rengo_ire.toml --only slack,electrical,clocks``
+on this build folder (its own ``--out``) reads all three items as open and none as failed.
+
 .. image:: images/routed_023.png
 
 Revision A's final layout (``reports/7_final.png``). Placement is probe c's of run 022 (``images/placed_022.png``).
