@@ -348,7 +348,10 @@ only by wires round the west end of the middle row (runs 012 and 013: two such n
 ``clk_smp`` therefore has a trunk built by the flow: a root buffer beside the port, buffers up the west opening,
 and one tap for each logic band at the band's middle height in the opening. The tree builder then builds one
 balanced tree below each tap, with leaf clusters of at most 8 (the kit's fanout limit), and one for each gated
-branch; the flow delays each band's tree and each gated branch to the latest one's mean arrival. Each channel's
+branch. A leaf net whose register sinks spread wider than 200 um along either axis gets a buffer for each
+group of sinks away from its driver (run 023: the builder joined capture read registers 940 um apart, whose
+clock pins then missed the slew bound). The flow then delays each band's tree and each gated branch to the
+latest one's mean arrival. Each channel's
 clock gate sits in its channel's part of the main band, and the gate cell drives a buffer. Clock nets take no non-default
 rule, because the detailed router breaks the wires of such nets that it did not route in the same session
 (run 008). Clock-pin slew is repaired at global route, and the post-route stage leaves every clock wire as

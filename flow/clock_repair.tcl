@@ -113,6 +113,62 @@ proc slow_clock_pins {bound} {
   return $by_net
 }
 
+# Return the register clock pins of leaf nets that spread wider than a span, in groups along the wider axis
+# The builder joined capture read registers from x = 1,149 to 2,092 um on one leaf net (run 023), whose far pins
+# then missed sign-off's clock-pin slew. Each group away from the driver gets its own buffer.
+proc wide_leaf_groups {span_um} {
+  set groups [dict create]
+  set span [ord::microns_to_dbu $span_um]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y [$iterm getInst]]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set ordered [lsort -integer -index $axis $sinks]
+    if {[lindex $ordered end $axis] - [lindex $ordered 0 $axis] <= $span} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set home [expr {$axis ? $dy : $dx}]
+    set group {}
+    set start [lindex $ordered 0 $axis]
+    foreach sink [concat $ordered [list {}]] {
+      if {$sink ne {} && [lindex $sink $axis] - $start <= $span} {
+        lappend group $sink
+        continue
+      }
+      set low [lindex $group 0 $axis]
+      set high [lindex $group end $axis]
+      if {$home < $low - $span / 2 || $home > $high + $span / 2} {
+        set pins [lmap member $group {get_pins -of_objects [get_cells [[lindex $member 2] getName]] -filter "name == CLK"}]
+        dict set groups "[$net getName] $low" $pins
+      }
+      if {$sink ne {}} {
+        set group [list $sink]
+        set start [lindex $sink $axis]
+      }
+    }
+  }
+  return $groups
+}
+
 # Put one buffer beside the listed clock pins of each net, at their centre
 proc buffer_clock_pins {by_net} {
   dict for {net pins} $by_net {

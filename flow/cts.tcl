@@ -32,6 +32,11 @@ global_connect
 # The builder's root buffer for hclk drove 16 loads (run 007), and sign-off holds clock nets to the limit too.
 split_clock_fanout 8
 
+# Give each far group of a wide leaf net its own buffer
+set wide [buffer_clock_pins [wide_leaf_groups 200]]
+puts "cts: $wide groups of wide leaf nets buffered"
+detailed_placement
+
 # Time the built trees and delay each band and each gated branch to the latest one's mean arrival
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

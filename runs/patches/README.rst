@@ -16,4 +16,8 @@ The flow changes of development runs, each written by ``git diff`` over ``flow/`
 - ``025_second_post_route_round.patch``: run 024's change, and a new ``flow/close.tcl``, a second round of the
   post-route stage on the final database and its extraction, with clock-pin slew buffers. Not in the flow.
 
+- ``026_wide_leaf_buffers.patch``: ``git diff -- flow`` on commit db0dd7a in run 026's checkout. A buffer for
+  each far group of sinks on a clock leaf net wider than 200 um, at the clock-tree stage. In the flow since
+  the commit that adds run 026's record.
+
 Apply 020 or 021 with ``git apply`` on commit 86c023e, and 024 or 025 on commit 68d9fab, to repeat its run.

@@ -21,6 +21,13 @@ sign-offs one after the other and the project's checks (1:37:45; every project c
 `make signoff` on it rebuilds run 023's databases. Release 1.0 (run 016, tag `release-1.0`) is superseded. The
 release note (`doc/release.rst`) gives the same figures and the known weaknesses.
 
+**The flow at the head of `main` is newer than release 1.1.** Since the release commit it gives the far sinks of
+wide clock leaf nets their own buffers at the clock-tree stage (run 026, a development build from run 023's
+placement): on that build folder, sign-off's clocks item passes in full, setup is -0.401 ns on 14 endpoints
+(TNS -1.72), one capacitance pin remains in shift, and `make check-clock-tree` reads clk_smp 2.118 ns and 0.488
+ns; DRC, power, IR drop, the bench and revision B were not run on it, and no clean build has been made with
+it, so no figure in the table below comes from it.
+
 Both verdicts are **SIGNOFF FAIL**. Revision A passes 26 checks and revision B 27, DRC, LVS, routing,
 antennas, IR drop, equivalence and gate-level simulation among them, and for B the frozen items and the 4%
 goal. In both, sign-off reports slack (setup at the slow corner in func) and electrical (two slew pins and two
@@ -84,7 +91,8 @@ Known weaknesses and what the runs found:
   buffer tree built from the synchronizer like a clock tree, or a registered copy of the reset in each unit,
   an RTL change after freeze.
 - The capture banks' read registers share one clock leaf net from x = 1,149 to 2,092 um, which gives the two
-  clock pins over the slew bound. Revision B freezes the tree, so the fix belongs in revision A's tree.
+  clock pins over the slew bound. Revision B freezes the tree, so the fix belongs in revision A's tree; it is
+  in the flow since run 026 and still needs a clean build.
 - The electrical misses are SRAM outputs at the fast corner and the read multiplexer's slow driver: the
   post-route stage reads them on the routed wires before it routes the nets it changes, and a net that it
   routes again can come out longer.
