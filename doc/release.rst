@@ -164,6 +164,8 @@ The first four come from run 023 and the trials after it; the rest hold for the 
   synchronizer, or a registered copy of the reset in each unit.
 * The capture banks' read registers share a clock leaf net that spans 940 um, which gives the two clock pins
   over the slew bound. A buffer added after routing (run 025) cleared them but raised the skew by 0.125 ns.
+  A buffer for each far group of sinks at the clock-tree stage (run 026, a development build after this
+  release, now in the flow) cleared them with skew at 0.488 ns, and left setup at -0.401 ns on 14 endpoints.
 * The post-route stage reads electrical misses on the routed wires before it routes the nets that it
   changes, so a rerouted net can come out over a limit: two slew pins and one SRAM output remain. A second
   round on the final wires (run 025) cleared them but broke setup on the register file's write paths,
