@@ -73,7 +73,7 @@ crossings, design review row 12 (`test=reset_ahb_release`, seen to fail with the
 placement, routing, DRC, LVS, the power grid and IR drop, antennas, constraints and exceptions, hold in both
 modes at every corner, the clk_smp and hclk insertion delay and skew targets, the port budgets of both
 revisions, revision B's frozen items and its 4% goal, the floorplan, scan and reset checks, the views, and
-CI (`.ci/run` in a fresh clone of commit db0dd7a with an empty HOME: 6 passed, 9 min 27 s).
+CI (`.ci/run` in a fresh clone of commit 654e30c with an empty HOME: 6 passed, 9 min 13 s; at db0dd7a, the release: 6 passed, 9 min 27 s).
 
 What is open, in both revisions: setup at the slow corner in func (-0.452 ns, 89 endpoints), clock-pin slew
 at two pins (1.1 ps over), and slew on two pins and capacitance on one pin in func and two in shift. Each is
