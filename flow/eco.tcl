@@ -186,6 +186,9 @@ repair_design
 repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_design
 size_electrical_drivers $reports/7_sized.txt
+# The electrical steps after setup repair add buffers and can leave a setup miss that nothing repaired (run 025:
+# a chain of six sg13g2_buf_1 on a register file write path), so setup is repaired again, by sizing
+repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_hold_modes [setting eco hold_margin_ns]
 unset_dont_use $register_cells
 

@@ -30,7 +30,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_mode func
 repair_design
-repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin [setting route setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 repair_design
 repair_hold_modes [setting place hold_margin_ns]
 hold_summary $reports/6_grt_hold.txt
@@ -48,7 +48,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_mode func
 repair_design
-repair_timing -setup -setup_margin [setting place setup_margin_ns] -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin [setting route setup_margin_ns] -repair_tns 100 -skip_buffer_removal
 hold_summary $reports/6_grt_hold.txt
 detailed_placement
 global_route -end_incremental

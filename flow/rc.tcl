@@ -35,5 +35,11 @@ foreach corner [sta::scenes] {
       -corner $corner
   }
 }
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Average the layers into the estimates of unrouted wires, corner by corner
+# set_wire_rc -layers without -corner reads the technology LEF's values (Metal2 0.093 fF/um at every corner),
+# not the fit above: run 026's placement estimates gave half the extracted wire capacitance (median over 13,791
+# nets longer than 50 um), and 1.2 times with the fit.
+foreach corner [sta::scenes] {
+  set_wire_rc -signal -layers {Metal2 Metal3} -corner $corner
+  set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
+}
