@@ -48,7 +48,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 RUN_ODB_PYTHON = $(OPENROAD) -no_splash -exit -python -threads $(THREADS)
 logged = 2>&1 | tee $(LOGS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-FLOW_COMMON := flow/corners.tcl flow/rc.tcl flow/settings.toml
+FLOW_COMMON := flow/corners.tcl flow/rc.tcl flow/repair_cells.tcl flow/settings.toml
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl scripts/floorplan.py scripts/place_pins.py scripts/plan.py
 SDC := constraints/func.sdc constraints/shift.sdc
 

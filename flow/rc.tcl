@@ -43,3 +43,6 @@ foreach corner [sta::scenes] {
   set_wire_rc -signal -layers {Metal2 Metal3} -corner $corner
   set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
 }
+
+# The repair steps that follow every estimate use the same cells
+source flow/repair_cells.tcl
