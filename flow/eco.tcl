@@ -182,13 +182,36 @@ proc size_electrical_drivers {path} {
 # step here; dont_touch on the registers instead stops repair_design on a buffer ahead of a register (RSZ-3006).
 set register_cells [get_lib_cells {*/sg13g2_sdfrbp* */sg13g2_sdfbbp* */sg13g2_dfrbp* */sg13g2_dlh* */sg13g2_dll* */sg13g2_lgcp* */sg13g2_slgcp*}]
 set_dont_use $register_cells
+
+# Read the routed parasitics again, and repair setup by sizing from them
+# Each resize makes the resizer estimate the nets at the cell's pins again from placement, and those estimates
+# read up to twice as fast as the routed wires: in run 027 the stage saw +0.048 ns where the extraction of its
+# result gave -0.870 ns, on a fanout tree that it had left at sg13g2_buf_1. A resized cell keeps its wires until
+# legalization, so the extracted values stay the better reading, and each round starts from them. A net that a
+# new buffer split keeps its estimate.
+proc read_routed_parasitics {} {
+  global build
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/7_route.spef.$corner
+  }
+}
+proc repair_setup_rounds {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
+    read_routed_parasitics
+    puts "eco: setup round $round done, on the routed parasitics:"
+    report_worst_slack -max -digits 3
+    report_tns -digits 2
+  }
+}
 repair_design
-repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_setup_rounds 3
 repair_design
 size_electrical_drivers $reports/7_sized.txt
 # The electrical steps after setup repair add buffers and can leave a setup miss that nothing repaired (run 025:
 # a chain of six sg13g2_buf_1 on a register file write path), so setup is repaired again, by sizing
-repair_timing -setup -setup_margin [setting eco setup_margin_ns] -repair_tns 100 -skip_buffer_removal -skip_buffering
+read_routed_parasitics
+repair_setup_rounds 2
 repair_hold_modes [setting eco hold_margin_ns]
 unset_dont_use $register_cells
 
