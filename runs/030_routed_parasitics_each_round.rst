@@ -15,7 +15,7 @@ add buffers. Each round's result on the routed parasitics is in the stage's log:
 ========================================== ============== ==============
 Post-route stage, slow corner, func        WNS (ns)       TNS (ns)
 ========================================== ============== ==============
-Start, routed extraction (run 028)         -1.691         -28.9
+Start, routed extraction (run 028)         -1.006         298 endpoints
 Setup round 1, read again                  -0.571         -1.67
 Setup round 2                              -0.256         -0.73
 Setup round 3                              -0.218         -0.56
@@ -24,9 +24,10 @@ Round 2                                    -0.218         -0.37
 Extraction of the final database           -0.047         -0.084
 ========================================== ============== ==============
 
-(The start figure is the resizer's own first line, after the stage's first electrical repair; the last line
-is the flow's extraction and report of the result, in which the rerouted nets read faster than the stage's
-reading of them.) Against run 028's post-route stage on the same routed database: -0.386 ns and TNS -0.68 before,
+(The start figure is the resizer's own first line, after the stage's first electrical repair, where it counts
+the endpoints that miss and no total; the rounds' lines are ``report_worst_slack`` and ``report_tns`` after each
+read; the last line is the flow's extraction and report of the result, in which the rerouted nets read faster
+than the stage's reading of them.) Against run 028's post-route stage on the same routed database: -0.386 ns and TNS -0.68 before,
 -0.047 ns and TNS -0.084 now. The three endpoints left are the tracking loop's products
 (``u_loop.gain_p_q[1]`` to ``u_loop.product_p_q[11]``, -0.047 ns), the NCO's ``freq_q[31]`` (-0.020 ns) and
 ``u_loop.product_s_q[14]`` (-0.018 ns). Hold +0.090 ns at fast; clk_smp insertion 2.254 ns and skew 0.519 ns
