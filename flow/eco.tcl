@@ -110,6 +110,98 @@ proc electrical_drivers {} {
   }
   return [dict keys $drivers]
 }
+# Put an sg13g2_buf_2 at an SRAM output pin, once, so that the macro drives only the buffer's input
+# The timer keeps the extracted wire on the pin until the net is extracted again, so the pin would read as
+# over its limit again; the record keeps a second buffer off it.
+set ::sram_buffered [dict create]
+proc buffer_sram_pin {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::sram_buffered $name]} {
+    return 0
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name eco_drive -net_name eco_drive_net
+  dict set ::sram_buffered $name 1
+  return 1
+}
+
+# Buffer the SRAM outputs whose routed load is over a share of the macro's limit
+# A net that this stage routes again can come out longer: run 029's sign-off read an SRAM output at 76.8 fF
+# against 64 fF that the routed wires had kept under the limit. Outputs over the share get their buffer before
+# any net is routed again. The limit is the macro's slow view's max_capacitance.
+proc buffer_loaded_sram_outputs {path share} {
+  set handle [open $path w]
+  set scene [sta::find_scene slow]
+  set count 0
+  foreach macro $::env(MACROS) {
+    set lib [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
+    set text [read $lib]
+    close $lib
+    if {![regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> limit]} {
+      error "eco: no max_capacitance in the slow view of $macro"
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro"] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} {
+        continue
+      }
+      set load [expr {[sta::Net_capacitance $net $scene max] * 1e12}]
+      if {$load > $share * $limit && [buffer_sram_pin $pin]} {
+        puts $handle [format "%s on %s: %.1f fF against %.1f fF, sg13g2_buf_2 put at the pin" \
+          [get_full_name $pin] $macro [expr {$load * 1e3}] [expr {$limit * 1e3}]]
+        incr count
+      }
+    }
+  }
+  close $handle
+  puts "eco: $count SRAM outputs over [expr {round($share * 100)}]% of their limit buffered at the pin"
+}
+
+# Buffer the slow drivers of the setup misses that sizing cannot mend
+# A gate with no larger size, or a register, that takes more than the given time to drive its routed net on a
+# path that still misses gets a buffer beside it, which then drives the long wire (run 029's sign-off: an
+# sg13g2_o21ai_1 drove 104 fF to u_loop.product_p_q[23] in 1.26 ns, and its slew added 0.27 ns of setup time).
+# The buffer goes on the driver's own wire. It runs after the sizing rounds, since the timer then reads the
+# driver's pin with the whole extracted wire until the net is extracted again.
+proc buffer_slow_drivers {path limit} {
+  set handle [open $path w]
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0 -digits 3
+  set text [sta::redirect_string_end]
+  set buffered [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+(\S+)/(\w+)\s+\((\S+)\)$} $line -> delay name pin master]} {
+      continue
+    }
+    if {$delay < $limit || [dict exists $buffered $name] || [string match "RM_*" $master]
+        || [regexp {^(clkbuf|clock_|eco_)} $name]} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} {
+      continue
+    }
+    set clocked [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]]
+    if {[next_drive $master] ne "" && !$clocked} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $output] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_setup -net_name eco_setup_net
+    dict set buffered $name 1
+    puts $handle "$name $master drives its net in $delay ns, sg13g2_buf_4 put beside it"
+  }
+  close $handle
+  puts "eco: [dict size $buffered] slow drivers of setup misses buffered"
+}
+
 proc size_electrical_drivers {path} {
   set handle [open $path w]
   set total 0
@@ -127,17 +219,10 @@ proc size_electrical_drivers {path} {
 
       # Buffer an SRAM output at its pin, so that the macro drives only the buffer's input
       if {[string match "RM_*" $master]} {
-        if {[dict exists $buffered $driver]} {
-          continue
+        if {[buffer_sram_pin [get_pins $driver]]} {
+          puts $handle "pass $pass: $driver on $master, sg13g2_buf_2 put at the pin"
+          incr sized
         }
-        set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
-        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins $driver]] \
-          -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-          -buffer_name eco_drive -net_name eco_drive_net
-        dict set buffered $driver 1
-        puts $handle "pass $pass: $driver on $master, sg13g2_buf_2 put at the pin"
-        incr sized
         continue
       }
       # A register keeps its size: a larger one is wider, the legalizer moves it, and its clock pin leaves the
@@ -205,13 +290,20 @@ proc repair_setup_rounds {rounds} {
   }
 }
 repair_design
+buffer_loaded_sram_outputs $reports/7_sram_outputs.txt 0.8
 repair_setup_rounds 3
 repair_design
 size_electrical_drivers $reports/7_sized.txt
+# Nets that only the shift mode times, such as the scan enable's tree, are read in that mode too (run 029's
+# sign-off: fanout25550/X at 651.8 fF against 600 in shift)
+read_mode shift
+size_electrical_drivers $reports/7_sized_shift.txt
+read_mode func
 # The electrical steps after setup repair add buffers and can leave a setup miss that nothing repaired (run 025:
 # a chain of six sg13g2_buf_1 on a register file write path), so setup is repaired again, by sizing
 read_routed_parasitics
 repair_setup_rounds 2
+buffer_slow_drivers $reports/7_setup_buffers.txt 0.8
 repair_hold_modes [setting eco hold_margin_ns]
 unset_dont_use $register_cells
 
