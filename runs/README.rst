@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow, on the RTL named in its record, which also says whether its build folder
-started empty (runs 011, 012, 015, 017, 020, 021, 022, 024, 025 and 026 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
+started empty (runs 011, 012, 015, 017, 020, 021, 022, 024, 025, 026, 027, 028 and 030 are development builds, stage by stage; run 019 rebuilt run 016's folder from the post-route stage). Slack is in
 ns at the slow corner for setup and the fast corner for hold, with ideal clocks before the clock tree.
 Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay empty until routing.
 
@@ -34,3 +34,6 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    024_slow_driver_buffers, eco, -0.414, -11.6, 2.960, 0.0, 0.109, , , 
    025_second_post_route_round, eco, -0.771, -6.2, 2.960, 0.0, 0.104, , , 
    026_wide_leaf_buffers, eco, -0.401, -1.7, 2.983, 0.0, 0.106, 0, , 1.608
+   027_fitted_estimates_at_every_corner, eco, -0.870, -2.7, 2.784, 0.0, 0.112, 0, , 1.685
+   028_global_route_setup_margin, eco, -0.386, -0.7, 2.816, 0.0, 0.090, 0, , 1.687
+   030_routed_parasitics_each_round, eco, -0.047, -0.08, 2.816, 0.0, 0.090, , , 1.688

@@ -1,0 +1,60 @@
+029 Clean build with the estimate fix, no sg13g2_buf_1 in repair, and the post-route rounds
+===========================================================================================
+
+A fresh clone with an empty build folder (a link to its own folder under ``/var/cache``), built by
+``make gds power-sources THREADS=8`` in three runs of make as the flow changed under it; each later run redid
+only the stages whose inputs changed, so every stage in the folder is the one that the flow of commit 47ef92f
+builds from an empty folder:
+
+- commit fef364f: synthesis (45 s); the floorplan stage stopped at ``set_dont_use`` before the netlist was
+  linked (fixed in 0bbede6, with the same synthesis inputs);
+- commit 0bbede6: floorplan to routing (16:12 to 16:48, 35 minutes); the post-route stage was stopped when
+  commit 35c4a67 changed it;
+- commit 35c4a67: post-route stage, GDS and power sources (17 min 26 s), and a partial sign-off
+  (``--only parasitics,electrical,slack,clocks``, its own output folder);
+- commit 47ef92f: post-route stage, GDS and power sources again (17 min 43 s).
+
+Stage time at 8 threads for the final flow: about 54 minutes from synthesis to GDS. ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` then ran at commit f04f2b1, which changes no stage input (it empties the pending
+list).
+
+Stages (flow reports, slow corner, func; the routed column is the route stage's own extraction, without the
+slow corner's capacitance scale):
+
+==================================== ============ ============ ============ ============ ============
+Figure                               Placement    Clock tree   Global route Routed       Post-route
+==================================== ============ ============ ============ ============ ============
+clk_smp setup WNS (ns)               +0.056       +0.045       +0.113       -0.214       +0.068
+clk_smp setup TNS (ns)               0            0            0            -0.65        0
+Hold WNS at fast (ns)                +0.153       +0.150       +0.150       +0.099       +0.109
+clk_smp insertion, skew (ns)                      2.015, 0.323              2.101, 0.451 2.169, 0.472
+Cell area (mm2)                      1.628        1.689        1.701        1.701        1.702
+==================================== ============ ============ ============ ============ ============
+
+Fanout repair now builds its trees of ``sg13g2_buf_2`` (5,784; no ``sg13g2_buf_1`` among the repair
+buffers). The first setup repair at global route, against the 0.3 ns margin, started from -2.151 ns on 852
+endpoints and ended at +0.099 ns with 27 inside the margin; global route had no overflow (31.8% usage).
+
+Post-route stage of commit 35c4a67 (three sizing rounds on the routed parasitics): the flow read -0.093 ns,
+TNS -0.150, and the partial sign-off agreed: setup -0.0926 ns on 3 of 12,630 endpoints
+(``u_loop.gain_p_q[3]`` to ``u_loop.product_p_q[23]``, whose last gate, an ``sg13g2_o21ai_1``, drove 104 fF
+in 1.26 ns), capacitance at two SRAM outputs (``g_bank[3]`` ``A_DOUT[13]`` 76.8 fF and ``g_bank[0]``
+``A_DOUT[10]`` 67.3 fF against 64; 59.4 fF on the routed wires before the stage routed the net again) and, in
+shift only, ``fanout25550/X`` at 651.8 fF against 600; clocks passed in full.
+
+Post-route stage of commit 47ef92f: 21 SRAM outputs over 80% of their limit got a buffer at the pin, 44
+drivers were sized or buffered in func and 1 in shift for slew and capacitance, and after the sizing rounds 9
+single-size drivers on the last misses got an ``sg13g2_buf_4`` beside them (``_063242_``, the
+``sg13g2_o21ai_1`` above, among them). 319 nets were routed again, no clock net's cell moved, and the router
+changed the wires of 6 of 1,140 clock nets; no net over the antenna rule. The flow then read +0.068 ns at the
+slow corner (worst: the capture bank 3 read path, ``g_bank[3]`` to ``rdata[13]``), hold +0.109 ns at fast, and
+the partial sign-off passed slack, electrical and clocks, failing each only on its now stale pending row.
+
+.. image:: images/routed_029.png
+
+Revision A's final layout (``reports/7_final.png``).
+
+Sign-off
+--------
+
+(Filled in from ``make signoff`` below.)
