@@ -128,12 +128,13 @@ Rows 14 to 19 are the faults that this reading showed.
        only by coming back through the opening, 4.4 mm of wire against the 3.2 mm that the clock
        section assumed; the northeast rows are 3.56 mm away at best.
      - high
-     - Open. The tree is built on wire capacitance fitted to the extracted layout and the clock section
-       takes 3.56 mm as the farthest sink, but the builder's single tree still joins sinks across the middle
-       row (run 012: two such nets add 1.2 ns). A branch for each band, tried three ways, did not build a
-       usable tree (run 013). A tree for each band with its own trunk is the next step.
+     - Fixed. The clock section takes 3.56 mm as the farthest sink. A branch for each band, tried three
+       ways, did not build a usable tree (run 013); ``clk_smp`` now has a trunk up the west opening with one
+       tap for each band and a tree built below each tap (run 017), and wide leaf nets get a buffer for each
+       far group of sinks (run 026). Runs 023 and 029 met the insertion and skew targets (``make
+       check-clock-tree`` on sign-off's parasitics).
      - flow: ``*_clock_tree.txt`` and ``*_clock_extremes.txt``; ``make check-clock-tree``; runs 012, 013,
-       015
+       015, 017, 023, 029
    * - 15
      - The opening's track count was wrong (2.08 tracks per um is one layer). Corrected, the 599.6 um
        opening gives 1,499 vertical tracks after the router's reservations for about 1,300 crossing

@@ -151,7 +151,7 @@ output registers and run west to east in this order, which ``eco/revb_dac_pins.t
 .. literalinclude:: ../eco/revb_dac_pins.txt
    :lines: 2-
 
-On run 023's layout they lie from x = 2,060.6 um (``dac_valid``) to x = 2,183.5 um (``dac_iq[31]``).
+On run 029's layout they lie from x = 2,063.0 um (``dac_valid``) to x = 2,185.9 um (``dac_iq[31]``).
 Each port has a x4 buffer halfway between revision A's port buffer and its pin.
 
 In revision B they are timed with an output delay of 3.6 ns, and the sample inputs with an input delay
@@ -162,7 +162,7 @@ Clocks and resets
 
 Both clocks enter at the southwest corner, from the chip's clock block, and are asynchronous to each
 other. The block's own tree is to add at most 3.0 ns of insertion delay in each domain at the slow
-corner; in run 023 ``clk_smp`` takes 1.96 ns with 0.33 ns of skew and ``hclk`` 0.47 ns (``make
+corner; in run 029 ``clk_smp`` takes 2.07 ns with 0.45 ns of skew and ``hclk`` 0.49 ns (``make
 check-clock-tree`` on sign-off's parasitics).
 Port budgets count from the mean clock arrival at the registers, so the top should balance its clock
 to the block's pin with that insertion in mind. ``hresetn`` must be released in step with ``hclk``, as
@@ -182,8 +182,8 @@ quarter pitch above the core's south edge and ``VSS`` half a pitch above ``VDD``
 the Makefile, written out by ``scripts/power_sources.py``). A coarser pitch raises the block's drop. The
 3% limit per rail of the specification covers the whole path from your supply pads to the block's
 cells, so the drops of the two levels add. The block takes half of it, 1.5% (16 mV of the slow corner's
-1.08 V) per rail, and your grid down to the strap crossings the other 1.5%. In run 023 the block's drop at
-this pitch was 0.11% (1.19 mV).
+1.08 V) per rail, and your grid down to the strap crossings the other 1.5%. In run 029 the block's drop at
+this pitch was 0.116% (1.25 mV) on ``VDD`` and 0.089% on ``VSS``.
 
 Halos and keep-outs
 -------------------

@@ -1,32 +1,32 @@
-The figures below are measured by ``flow/views.tcl`` in the sessions that write the timing views, on run 023, and tabulated by ``scripts/view_figures.py``.
+The figures below are measured by ``flow/views.tcl`` in the sessions that write the timing views, on run 029, and tabulated by ``scripts/view_figures.py``.
 
-.. csv-table:: Clock entry and latency at the registers (run 023)
+.. csv-table:: Clock entry and latency at the registers (run 029)
    :header: "Clock", "Entry pin", "Corner", "Registers", "Earliest (ns)", "Mean (ns)", "Latest (ns)"
 
-   ``clk_smp``, "south, (34.080, 0.500) um, Metal2", "slow, 1.08 V, 125 C", 6030, 1.566, 1.778, 1.900
-   ``clk_smp``, "south, (34.080, 0.500) um, Metal2", "typical, 1.2 V, 25 C", 6030, 1.019, 1.169, 1.256
-   ``clk_smp``, "south, (34.080, 0.500) um, Metal2", "fast, 1.32 V, -40 C", 6030, 0.707, 0.827, 0.901
-   ``hclk``, "south, (41.760, 0.500) um, Metal2", "slow, 1.08 V, 125 C", 90, 0.373, 0.378, 0.381
-   ``hclk``, "south, (41.760, 0.500) um, Metal2", "typical, 1.2 V, 25 C", 90, 0.240, 0.248, 0.250
-   ``hclk``, "south, (41.760, 0.500) um, Metal2", "fast, 1.32 V, -40 C", 90, 0.166, 0.176, 0.179
+   ``clk_smp``, "south, (34.080, 0.500) um, Metal2", "slow, 1.08 V, 125 C", 6030, 1.557, 1.778, 2.007
+   ``clk_smp``, "south, (34.080, 0.500) um, Metal2", "typical, 1.2 V, 25 C", 6030, 1.018, 1.166, 1.288
+   ``clk_smp``, "south, (34.080, 0.500) um, Metal2", "fast, 1.32 V, -40 C", 6030, 0.713, 0.823, 0.905
+   ``hclk``, "south, (41.760, 0.500) um, Metal2", "slow, 1.08 V, 125 C", 90, 0.382, 0.389, 0.395
+   ``hclk``, "south, (41.760, 0.500) um, Metal2", "typical, 1.2 V, 25 C", 90, 0.249, 0.255, 0.262
+   ``hclk``, "south, (41.760, 0.500) um, Metal2", "fast, 1.32 V, -40 C", 90, 0.176, 0.182, 0.189
 
-.. csv-table:: Clock latency at the port registers (run 023)
+.. csv-table:: Clock latency at the port registers (run 029)
    :header: "Ports", "Clock", "Corner", "Registers", "Earliest (ns)", "Latest (ns)", "Offset from the clock's mean (ns)"
 
-   "Sample input (``smp_*``)", ``clk_smp``, "slow, 1.08 V, 125 C", 26, 1.642, 1.865, "-0.136 to +0.087"
-   "Sample input (``smp_*``)", ``clk_smp``, "typical, 1.2 V, 25 C", 26, 1.081, 1.235, "-0.088 to +0.066"
-   "Sample input (``smp_*``)", ``clk_smp``, "fast, 1.32 V, -40 C", 26, 0.768, 0.883, "-0.059 to +0.056"
-   "DAC output (``dac_*``)", ``clk_smp``, "slow, 1.08 V, 125 C", 33, 1.634, 1.783, "-0.144 to +0.005"
-   "DAC output (``dac_*``)", ``clk_smp``, "typical, 1.2 V, 25 C", 33, 1.084, 1.183, "-0.085 to +0.014"
-   "DAC output (``dac_*``)", ``clk_smp``, "fast, 1.32 V, -40 C", 33, 0.776, 0.849, "-0.051 to +0.022"
-   "AHB-Lite inputs, with ``hresetn``", ``hclk``, "slow, 1.08 V, 125 C", 84, 0.373, 0.381, "-0.005 to +0.003"
-   "AHB-Lite inputs, with ``hresetn``", ``hclk``, "typical, 1.2 V, 25 C", 84, 0.240, 0.250, "-0.008 to +0.002"
-   "AHB-Lite inputs, with ``hresetn``", ``hclk``, "fast, 1.32 V, -40 C", 84, 0.166, 0.179, "-0.010 to +0.003"
-   "AHB-Lite outputs", ``hclk``, "slow, 1.08 V, 125 C", 34, 0.375, 0.381, "-0.003 to +0.003"
-   "AHB-Lite outputs", ``hclk``, "typical, 1.2 V, 25 C", 34, 0.242, 0.250, "-0.006 to +0.002"
-   "AHB-Lite outputs", ``hclk``, "fast, 1.32 V, -40 C", 34, 0.168, 0.179, "-0.008 to +0.003"
+   "Sample input (``smp_*``)", ``clk_smp``, "slow, 1.08 V, 125 C", 26, 1.778, 1.807, "+0.000 to +0.029"
+   "Sample input (``smp_*``)", ``clk_smp``, "typical, 1.2 V, 25 C", 26, 1.163, 1.183, "-0.003 to +0.017"
+   "Sample input (``smp_*``)", ``clk_smp``, "fast, 1.32 V, -40 C", 26, 0.821, 0.839, "-0.002 to +0.016"
+   "DAC output (``dac_*``)", ``clk_smp``, "slow, 1.08 V, 125 C", 33, 1.765, 1.782, "-0.013 to +0.004"
+   "DAC output (``dac_*``)", ``clk_smp``, "typical, 1.2 V, 25 C", 33, 1.168, 1.179, "+0.002 to +0.013"
+   "DAC output (``dac_*``)", ``clk_smp``, "fast, 1.32 V, -40 C", 33, 0.830, 0.843, "+0.007 to +0.020"
+   "AHB-Lite inputs, with ``hresetn``", ``hclk``, "slow, 1.08 V, 125 C", 84, 0.382, 0.395, "-0.007 to +0.006"
+   "AHB-Lite inputs, with ``hresetn``", ``hclk``, "typical, 1.2 V, 25 C", 84, 0.249, 0.262, "-0.006 to +0.007"
+   "AHB-Lite inputs, with ``hresetn``", ``hclk``, "fast, 1.32 V, -40 C", 84, 0.176, 0.189, "-0.006 to +0.007"
+   "AHB-Lite outputs", ``hclk``, "slow, 1.08 V, 125 C", 34, 0.383, 0.394, "-0.006 to +0.005"
+   "AHB-Lite outputs", ``hclk``, "typical, 1.2 V, 25 C", 34, 0.250, 0.261, "-0.005 to +0.006"
+   "AHB-Lite outputs", ``hclk``, "fast, 1.32 V, -40 C", 34, 0.176, 0.188, "-0.006 to +0.006"
 
-.. csv-table:: Scan chains (run 023)
+.. csv-table:: Scan chains (run 029)
    :header: "Chain", "Input", "Output", "Clock", "Flip-flops"
 
    0, ``scan_in[0]``, ``scan_out[0]``, ``clk_smp``, 860

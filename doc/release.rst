@@ -1,4 +1,4 @@
-Release 1.1
+Release 1.2
 ===========
 
 Rengo-IRE is the interference-radar emulator block of a radar test set ASIC, in IHP SG13G2. It estimates
@@ -8,13 +8,11 @@ Doppler-rotated and gain-scaled echoes, and puts the sum out on a 32-bit DAC bus
 cycle. A host reaches the registers and tables over AHB-Lite. The block is flat, with 10 SRAMs, on a die
 of 2,234.4 x 1,398.6 um.
 
-Release 1.1 delivers revision A and revision B. Revision B moves the DAC bus to the east half of the north
+Release 1.2 delivers revision A and revision B. Revision B moves the DAC bus to the east half of the north
 edge and tightens the sample input and DAC output budgets, as an ECO on revision A's routed database.
-**Neither revision is signed off**: both sign-off verdicts are SIGNOFF FAIL, with setup at the slow corner and
-slew and capacitance open, and clock-pin slew 1.1 ps over its bound at two pins. The release goes out from run
-023's database, which replaces release 1.0's (run 016): it meets the clock insertion and skew targets that run
-016 missed, and has fewer misses in every other open class. Every open item is listed below and in
-``signoff/pending``.
+**Both revisions are signed off**: both sign-off verdicts are SIGNOFF PASS (revision A 29 checks, revision
+B 30, frozen and the 4% goal among them), and the project's own checks pass. The release goes out from run 029's databases, which replace release 1.1's (run 023) and
+release 1.0's (run 016); neither of those was signed off. ``signoff/pending`` is empty.
 
 Delivery
 --------
@@ -22,7 +20,7 @@ Delivery
 ``make views`` writes each revision's views into ``build/rengo_ire/views/A/`` and
 ``build/rengo_ire/views/B/``: GDS, abstract, timing models at three corners, netlist, parasitics at
 three corners, constraints of both modes and the pin order. The integration notes describe them, and their
-generated tables come from run 023's views.
+generated tables come from run 029's views.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +29,17 @@ generated tables come from run 023's views.
      - Revision A
      - Revision B
    * - Run that built the database and the views
-     - run 023, the clean build (empty build folder)
-     - run 023, by ECO on revision A's database
+     - run 029, the clean build (empty build folder)
+     - run 029, by ECO on revision A's database
    * - Commit
-     - 68d9fab to GDS, f2a6c96 for the views and sign-off (no stage input changed between them); the release
-       commit, tagged ``release-1.1``, has the same stage scripts, constraints, RTL and sign-off configuration
-     - f2a6c96
+     - 47ef92f's stage inputs (the folder was built in three runs of make as the post-route stage changed;
+       every stage is the one that this commit's flow builds from an empty folder), f04f2b1 for the views and
+       sign-off (no stage input changed); the release commit, tagged ``release-1.2``, has the same stage
+       scripts, constraints, RTL and sign-off configuration
+     - f04f2b1
    * - Sign-off verdict
-     - SIGNOFF FAIL, 26 checks passed
-     - SIGNOFF FAIL, 27 checks passed
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - Equivalence with revision A
      -
      - pass, against revision A's synthesized netlist
@@ -47,8 +47,8 @@ generated tables come from run 023's views.
 Results
 -------
 
-The targets are the specification's. Every figure comes from run 023's sign-off at the slow corner with 5%
-OCV unless the row says otherwise.
+The targets are the specification's. Every figure comes from run 029's sign-off with 5% OCV unless the row
+says otherwise. Setup and hold totals (TNS) are 0 in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -59,57 +59,56 @@ OCV unless the row says otherwise.
      - Revision B
    * - ``clk_smp`` setup, routed, func
      - WNS >= 0
-     - -0.452 ns, 89 endpoints, TNS -10.5 ns (slow); +2.365 (typical); +3.202 (fast)
-     - -0.452 (slow); +2.365 (typical); +2.742 (fast)
+     - +0.068 ns (slow); +2.580 (typical); +3.540 (fast)
+     - +0.068 / +2.580 / +3.050 ns
    * - Setup, shift
      - WNS >= 0
-     - +4.645, +5.594, +6.066 ns (slow, typical, fast)
-     - the same
+     - +4.759, +5.599, +6.071 ns (slow, typical, fast)
+     - same
    * - ``hclk`` setup, routed
      - WNS >= 0
-     - +2.960 ns (flow extraction)
+     - +3.304 ns (flow extraction)
      - unchanged
    * - Hold, func and shift, every corner
      - >= 0
-     - +0.408, +0.222, +0.109 ns (slow, typical, fast), TNS 0
-     - +0.408, +0.222, +0.108 ns
+     - +0.390, +0.229, +0.109 ns (slow, typical, fast)
+     - +0.390 / +0.229 / +0.109 ns
    * - Clock insertion delay, ``clk_smp`` and ``hclk``
      - <= 3.0 ns
-     - ``clk_smp`` 1.960 ns, ``hclk`` 0.473 ns (``make check-clock-tree`` on sign-off's parasitics)
+     - ``clk_smp`` 2.066 ns, ``hclk`` 0.490 ns (``make check-clock-tree`` on sign-off's parasitics)
      - unchanged: no clock net changed by the ECO
    * - Clock skew, ``clk_smp`` and ``hclk``
      - <= 0.6 ns
-     - ``clk_smp`` 0.334 ns, ``hclk`` 0.008 ns
+     - ``clk_smp`` 0.449 ns, ``hclk`` 0.013 ns
      - unchanged
+   * - Clock-pin slew
+     - <= 150 ps at the typical corner
+     - 69.9 ps worst, 0 of 6,107 pins over
+     - same, 0 over (same tree)
    * - Sample input budget, func
      - [0, 2.5] ns (B: [0, 3.2] ns)
-     - met; no port path among the setup misses
-     - met: +2.16 ns setup at slow, +0.26 ns hold at fast (the ECO's timing)
+     - met (sign-off's slack and clock items pass)
+     - met: +2.09 ns setup at slow, +0.26 ns hold at fast (the ECO's timing)
    * - DAC output budget, func
      - [0, 2.9] ns (B: [0, 3.6] ns)
-     - met; no port path among the setup misses
-     - met: +2.00 ns setup at slow, +0.22 ns hold at fast (the ECO's timing)
+     - met
+     - met: +2.20 ns setup at slow, +0.23 ns hold at fast (the ECO's timing)
    * - Static IR drop per rail
      - <= 3% (the block's share 1.5%)
-     - 0.11% (1.19 mV)
-     - 0.11%
+     - 0.116% VDD (1.25 mV), 0.089% VSS
+     - 0.116% VDD, 0.089% VSS
    * - DRC, LVS, routing, antennas
      - clean
      - pass
-     - pass
-   * - Slew and capacitance limits
+     - pass (DRC 1,894 s; 0 of 71,109 nets open)
+   * - Slew, capacitance and fanout limits
      - none over
-     - 2 slew pins at slow; capacitance over at one SRAM output (70.7 fF against 64) and, in shift, one fanout
-       buffer (355.9 fF against 300)
-     - the same
-   * - Clock-pin slew
-     - <= 150 ps at the typical corner
-     - 151.1 ps on 2 of 6,107 pins
-     - the same
+     - 0 pins over; worst slew 2.41 ns of 2.507, worst SRAM output 61.9 fF of 64
+     - 0 pins over (the same worst pins)
    * - Power, bench workload
      - reported
-     - 69.6 mW
-     - 69.7 mW
+     - 70.4 mW
+     - 70.4 mW
    * - Throughput, bench workload
      - 1 sample per cycle
      - 1.0000
@@ -121,14 +120,13 @@ OCV unless the row says otherwise.
    * - Instances added or moved by the ECO
      - <= 4%
      -
-     - 33 added, none moved; 66 nets rerouted, no clock net (frozen: 0 changes to the clock tree, placement,
-       pins, outline and logic)
+     - 33 added, none moved; 66 nets rerouted, no clock net (frozen: pass: 0 changes to the clock tree, placement, pins, outline and logic; 0.047% of instances changed)
 
 Signed off and open
 -------------------
 
 Only a ``SIGNOFF PASS`` counts as signed off, together with the project's own checks (clock tree, scan shift,
-four-state reset, floorplan and their bad-input cases). Neither revision has it.
+four-state reset, floorplan and their bad-input cases).
 
 .. list-table::
    :header-rows: 1
@@ -137,39 +135,38 @@ four-state reset, floorplan and their bad-input cases). Neither revision has it.
      - Revision A
      - Revision B
    * - ``signoff run``
-     - SIGNOFF FAIL: open slack and electrical; failed clocks (clock-pin slew, not yet in that run's pending list)
-     - SIGNOFF FAIL: the same items; frozen and the 4% goal pass
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - ``make check-clock-tree``, ``check-scan``, ``check-reset``, ``check-floorplan``, ``check-cases``
-     - all pass: ``clk_smp`` 1.960 ns insertion and 0.334 ns skew, ``hclk`` 0.473 ns and 0.008 ns; 8 of 8 scan
-       chains shift in order
-     - check-revb-latency (largest sink change 0.9 ps against 5 ps), check-revb-port-flops, check-revb-pins,
+     - all pass: ``clk_smp`` 2.066 ns insertion and 0.449 ns skew, ``hclk`` 0.490 ns and 0.013 ns; 8 of 8 scan
+       chains shift in order; outputs known for 200 cycles after reset
+     - check-revb-latency (largest sink change 0.6 ps against 5 ps), check-revb-port-flops, check-revb-pins,
        check-revb-clock-tree and check-revb-cases pass
    * - Pin order, abstract and timing models against the database (``make views``)
      - pass (167 signal pins, 0 differences)
      - pass (the same)
    * - Open items in ``signoff/pending``
-     - slack, electrical, clocks
-     - the same three, as revision A's
+     - none
+     - none
 
 Known weaknesses
 ----------------
 
-The first four come from run 023 and the trials after it; the rest hold for the views as they are built.
+The first four come from run 029 and the runs before it; the rest hold for the views as they are built.
 
-* Setup at the slow corner misses on the register read multiplexer, whose single-drive gates drive nets
-  between the two logic bands, and on the synchronous reset's fanout to the NCO, a buffer tree that runs from
-  the southwest corner up to the north row and back (6.8 ns of data path). Global route read -0.023 ns, and
-  the detailed route lost 0.63 ns on these nets. Buffers beside the slow drivers after routing (run 024) took
-  the worst slack to -0.414 ns but not the total; the reset path needs a buffer tree built from the
-  synchronizer, or a registered copy of the reset in each unit.
-* The capture banks' read registers share a clock leaf net that spans 940 um, which gives the two clock pins
-  over the slew bound. A buffer added after routing (run 025) cleared them but raised the skew by 0.125 ns.
-  A buffer for each far group of sinks at the clock-tree stage (run 026, a development build after this
-  release, now in the flow) cleared them with skew at 0.488 ns, and left setup at -0.401 ns on 14 endpoints.
-* The post-route stage reads electrical misses on the routed wires before it routes the nets that it
-  changes, so a rerouted net can come out over a limit: two slew pins and one SRAM output remain. A second
-  round on the final wires (run 025) cleared them but broke setup on the register file's write paths,
-  because its fanout repair came after setup repair.
+* Margins are thin where the flow stopped: setup +0.068 ns at the slow corner (the capture bank 3 read
+  path, through the buffer that the post-route stage put at the SRAM output), hold +0.109 ns at the fast
+  corner, the worst SRAM output at 61.9 fF of 64 and the worst slew at 2.41 ns of 2.507 ns.
+* Placement and global-route estimates read long nets low: after routing, nets over 300 um had a median of
+  1.05 to 1.14 times, and a tenth over 1.3 times, their global-route capacitance (run 027). The flow covers it
+  with a 0.3 ns setup margin at global route and with the post-route stage; the wire fit itself (run 012) was
+  not redone on this floorplan.
+* The post-route stage adds and resizes cells on the routed database and routes the changed nets again;
+  its own readings between rounds mix extracted wires and placement estimates, and only the extraction of its
+  result and sign-off are taken as results. It changes no clock cell and no register, and routes a clock net
+  again only when one of its cells changed (none in run 029), but the detailed router may still move clock
+  wires next to the nets that it routes again: 6 of 1,140 clock nets in run 029, all left connected
+  (sign-off's routing and LVS checks). The stage counts them in ``reports/7_clock_wires.txt``.
 * Global placement holds the estimator's logic in the estimator band; the floorplan check reads the held
   registers after global placement only, not in the final layout (design review row 24).
 
@@ -178,14 +175,10 @@ The first four come from run 023 and the trials after it; the rest hold for the 
 * The timing models list ``VDD`` and ``VSS`` as plain inputs, without supply pin groups.
 * The constraint files source the sign-off environment's clock-arrival helper, so outside it the timing
   models and the budget tables of the integration notes stand in for them.
-* The post-route repair stage adds, buffers and resizes no clock cell and no register, and routes a clock
-  net again only when one of its cells changed (none in run 023), but the detailed router may still move
-  clock wires next to the nets that it routes again: 10 of 1,124 clock nets in run 023, all left connected
-  (sign-off's routing and LVS checks). The stage counts them in ``reports/7_clock_wires.txt``.
 * The bridge's returned view of ``hresetn`` is tested in RTL simulation only, under the synchronizer's
   simulation-only model of one or two destination cycles at random (bench ``test=reset_ahb_release``, seen to
   fail with the returned view bypassed); zero-delay simulation without that model cannot show the race.
 * The clock latencies in the integration notes come from the flow's own extraction with an ideal edge at
   the clock pins. Sign-off's clock tree figures use its own parasitics and an ``sg13g2_buf_4`` at the
-  clock port, and read about 0.19 ns later at the slow corner in run 010; in run 023 the flow read 2.058 ns and sign-off's
-  parasitics 1.960 ns for the insertion delay of ``clk_smp``.
+  clock port, and read about 0.19 ns later at the slow corner in run 010; in run 029 the flow read 2.169 ns and sign-off's
+  parasitics 2.066 ns for the insertion delay of ``clk_smp``.

@@ -54,7 +54,51 @@ the partial sign-off passed slack, electrical and clocks, failing each only on i
 
 Revision A's final layout (``reports/7_final.png``).
 
-Sign-off
---------
+Sign-off of revision A
+----------------------
 
-(Filled in from ``make signoff`` below.)
+SIGNOFF PASS, 29 checks passed (not applicable: frozen, rebuilt, levels, faults, record; 18 figures recorded in
+``runs/signoff.csv``).
+
+- Setup and hold, every endpoint met, TNS 0 in both modes at every corner.
+- Clocks: clock-pin slew 69.9 ps at worst against 150 at the typical corner (0 of 6,107 pins over); port
+  register skew 0.035 ns in ``clk_smp`` and 0.007 ns in ``hclk`` at slow (func, against 0.5).
+- Electrical: 0 pins over in either mode at any corner (worst slew ``_106477_/A1`` 2.41 ns against 2.507; worst
+  capacitance ``g_bank[1]`` ``A_DOUT[16]`` 61.9 fF against 64). Antennas 0.
+- DRC pass (862 rules, 1,845 s), LVS pass (191,290 instances, 71,174 nets, 169 ports), routing pass (0 of
+  71,076 signal nets open), IR drop 0.116% on VDD (1.25 mV) and 0.089% on VSS, power 70.37 mW on the bench
+  workload at the slow corner; equivalence, gate-level simulation, bench, coverage, mutants, crossings,
+  constraints, exceptions, corners, macros, placement, structure, size, lock, design, rtl, sdc, grid and
+  goals pass.
+
+Slack by mode and corner, revision A (ns)::
+
+   mode   corner            setup     hold
+   func   slow_1p08V_125C   +0.068    +0.390
+   func   typ_1p20V_25C     +2.580    +0.229
+   func   fast_1p32V_m40C   +3.540    +0.109
+   shift  slow_1p08V_125C   +4.759    +0.390
+   shift  typ_1p20V_25C     +5.599    +0.229
+   shift  fast_1p32V_m40C   +6.071    +0.109
+
+Revision B and the project's checks
+-----------------------------------
+
+Revision B's ECO put the DAC pins from x = 2,063.1 to 2,186.0 um on the north edge, centred on the 33 DAC
+registers, and added 33 port buffers; 66 nets were rerouted and the router changed no clock net. Its own
+timing: DAC output +2.197 ns setup at slow and +0.233 ns hold at fast, sample input +2.092 ns and +0.260 ns.
+
+Revision B's sign-off: SIGNOFF PASS, 30 checks passed, frozen among them (0 changes to the clock tree,
+placement, pins, outline and logic; 0.047% of instances changed against the 4% goal), with equivalence against
+revision A's synthesized netlist, DRC (1,894 s), LVS, IR drop and gate-level simulation on revision B's
+netlist. Setup at the fast corner in func reads +3.050 ns (``smp_valid`` to ``u_input.in_sync``); every other
+slack, clock and electrical figure equals revision A's.
+
+The project's checks all passed: ``check-clock-tree`` on sign-off's parasitics (clk_smp 6,030 registers,
+insertion 2.066 ns and skew 0.449 ns against 3.0 and 0.6; hclk 0.490 ns and 0.013 ns), ``check-scan`` (8 of 8
+chains shift in order), ``check-reset``, ``check-floorplan`` (with the held-units rule), ``check-cases``,
+``check-revb-latency`` (6,120 sinks, largest change 0.6 ps against 5 ps), ``check-revb-port-flops``,
+``check-revb-pins``, ``check-revb-clock-tree`` and ``check-revb-cases``. The views of both revisions matched
+their databases (167 signal pins, 0 differences). ``make signoff`` took 1:18:03 and exited 0.
+
+The clock figures against the runs' aim of 2.85 ns insertion and 0.55 ns skew: 2.066 ns and 0.449 ns.

@@ -4,35 +4,35 @@ rengo_ire,bench_loop_latency_cycles,24
 rengo_ire,bench_samples_per_cycle,1
 rengo_ire,bench_sustained_end_ns,133826
 rengo_ire,bench_sustained_start_ns,61000
-rengo_ire,cell_area_um2,1.06806e+06
+rengo_ire,cell_area_um2,1.08841e+06
 rengo_ire,core_area_um2,2.99178e+06
 rengo_ire,die_area_um2,3.12503e+06
 rengo_ire,excepted_endpoints,344
 rengo_ire,exceptions,13
-rengo_ire,hold_slack_ns,0.108533
+rengo_ire,hold_slack_ns,0.109435
 rengo_ire,max_delays_ns,7.143
 rengo_ire,period_ns,7.143
-rengo_ire,power_mw,69.6353
-rengo_ire,setup_slack_ns,-0.452123
+rengo_ire,power_mw,70.3742
+rengo_ire,setup_slack_ns,0.067847
 rengo_ire,synth_cells,64110
 rengo_ire,timed_endpoints,31521
-rengo_ire,wire_length_um,4.1158e+06
+rengo_ire,wire_length_um,4.19107e+06
 rengo_ire_revb,bench_cycles,18733
 rengo_ire_revb,bench_loop_latency_cycles,24
 rengo_ire_revb,bench_samples_per_cycle,1
 rengo_ire_revb,bench_sustained_end_ns,133826
 rengo_ire_revb,bench_sustained_start_ns,61000
-rengo_ire_revb,cell_area_um2,1.06854e+06
+rengo_ire_revb,cell_area_um2,1.08889e+06
 rengo_ire_revb,core_area_um2,2.99178e+06
 rengo_ire_revb,die_area_um2,3.12503e+06
-rengo_ire_revb,eco_changed_fraction,0.000466405
+rengo_ire_revb,eco_changed_fraction,0.000465825
 rengo_ire_revb,excepted_endpoints,344
 rengo_ire_revb,exceptions,13
-rengo_ire_revb,hold_slack_ns,0.108261
+rengo_ire_revb,hold_slack_ns,0.109435
 rengo_ire_revb,max_delays_ns,7.143
 rengo_ire_revb,period_ns,7.143
-rengo_ire_revb,power_mw,69.6897
-rengo_ire_revb,setup_slack_ns,-0.452123
+rengo_ire_revb,power_mw,70.4296
+rengo_ire_revb,setup_slack_ns,0.067847
 rengo_ire_revb,synth_cells,64110
 rengo_ire_revb,timed_endpoints,31521
-rengo_ire_revb,wire_length_um,4.12906e+06
+rengo_ire_revb,wire_length_um,4.20422e+06
