@@ -11,7 +11,7 @@ Cause found
 ``flow/rc.tcl`` sets each layer's resistance and capacitance per corner from the fit to extracted nets (run
 012), and then ``set_wire_rc -signal -layers {Metal2 Metal3}`` without ``-corner``. Read in OpenROAD's own
 procedure, that form takes each layer's values from the technology LEF, not from the corner: every estimate
-from placement (placement repair, the clock-tree builder's wire model, and the post-route stage's view of each
+from placement (placement repair, the timing at the clock-tree stage, and the post-route stage's view of each
 net that it changes) used 0.0925 fF/um and 0.515 ohm/um at every corner. Compared net by net on run 026's final
 database (13,791 signal nets with a bounding box over 50 um, slow corner):
 
@@ -69,5 +69,6 @@ again, from placement, and those replace the extracted values. On the worst path
 and the path looked met, so the other three ``sg13g2_buf_1`` were left. Run 030 reads the extracted values
 again after each sizing round.
 
-Neither build was signed off. The estimate fix is in the flow from commit fef364f, together with the changes of
-runs 028 and 029.
+Neither build was signed off. The estimate fix and the second sizing round are in the flow from commit fef364f,
+together with run 028's margin and the bar on ``sg13g2_buf_1`` in repair, which run 029 was the first to build
+with.
