@@ -12,7 +12,9 @@ Release 1.2 delivers revision A and revision B. Revision B moves the DAC bus to 
 edge and tightens the sample input and DAC output budgets, as an ECO on revision A's routed database.
 **Both revisions are signed off**: both sign-off verdicts are SIGNOFF PASS (revision A 29 checks, revision
 B 30, frozen and the 4% goal among them), and the project's own checks pass. The release goes out from run 029's databases, which replace release 1.1's (run 023) and
-release 1.0's (run 016); neither of those was signed off. ``signoff/pending`` is empty.
+release 1.0's (run 016); neither of those was signed off. ``signoff/pending`` is empty. One ``make gds
+power-sources THREADS=8`` in a fresh clone of the release commit (run 031, 51 min 50 s) rebuilt the final DEF
+and netlist byte for byte as run 029's.
 
 Delivery
 --------

@@ -102,3 +102,13 @@ chains shift in order), ``check-reset``, ``check-floorplan`` (with the held-unit
 their databases (167 signal pins, 0 differences). ``make signoff`` took 1:18:03 and exited 0.
 
 The clock figures against the runs' aim of 2.85 ns insertion and 0.55 ns skew: 2.066 ns and 0.449 ns.
+
+Repeat from one make (run 031)
+------------------------------
+
+``make gds power-sources THREADS=8`` in a fresh clone of commit 94de2b5 (tagged ``release-1.2``; its stage
+inputs equal 47ef92f's) with an empty build folder, in one run of make: 51 min 50 s (``time``). The final DEF
+and netlist are byte for byte run 029's, and so are the placement DEF and the flow's timing reports at every
+stage; the GDS differs only in the time stamps of its library and structure records (3,060 bytes, all at
+those fields). Sign-off was not run again on it.
+

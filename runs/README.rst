@@ -38,3 +38,4 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    028_global_route_setup_margin, eco, -0.386, -0.7, 2.816, 0.0, 0.090, 0, , 1.687
    030_routed_parasitics_each_round, eco, -0.047, -0.08, 2.816, 0.0, 0.090, , , 1.688
    029_clean_build_closure, signoff, 0.068, 0.0, 3.304, 0.0, 0.109, 0, 0, 1.702
+   031_repeat_of_029 (in the record of run 029), eco, 0.068, 0.0, 3.304, 0.0, 0.109, 0, , 1.702

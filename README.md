@@ -20,7 +20,10 @@ make while the post-route stage changed (each later run redid only the stages wh
 stage in the folder is the one that the flow of commit 47ef92f builds from an empty folder; about 54 minutes
 of stage time from synthesis to GDS), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit f04f2b1,
 which changes no stage input: it built revision B by ECO and the views of both revisions, ran both sign-offs
-one after the other and the project's checks, in 1:18:03, and exited 0. `signoff/pending` is empty.
+one after the other and the project's checks, in 1:18:03, and exited 0. `signoff/pending` is empty. A single
+`make gds power-sources THREADS=8` in a fresh clone of the release commit (run 031) then rebuilt the final
+DEF and netlist byte for byte identical to run 029's in 51:50 (the GDS differs only in the time stamps of its
+library and structure records).
 
 What closed it (runs 027 to 030): placement estimates now use the fitted wire model at every corner
 (`set_wire_rc -layers` without `-corner` had read the technology LEF, half the extracted capacitance); fanout
@@ -64,7 +67,7 @@ another source. Setup and hold totals (TNS) are 0 in every mode at every corner.
 | Loop latency | <= 26 cycles | 24 cycles | 24 cycles | run 029 sign-off, bench `test=workload` |
 | Starting utilization, outline | 52%, 1.6:1 | 51.9%, 2,234.4 x 1,398.6 um | same | fixed at RTL freeze |
 | Logic cells (plan corrected to about 54,000 at N = 3) | nearest of N = 3 to 6 | 53,832 at N = 3 | same | synthesis of run 016 (same RTL and script) |
-| Build to GDS at 8 threads | | about 54 min of stage time (three make runs, see above) | | run 029 |
+| Build to GDS at 8 threads | | 51:50 in one make from a fresh clone, the same database as run 029 | | run 031 |
 
 What is closed: function (bench, gate-level simulation, coverage, mutants, equivalence, the RTL check),
 crossings, design review row 12 (`test=reset_ahb_release`, seen to fail with the returned view bypassed),
@@ -113,7 +116,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants; the model's tests and vector check; the bench's bad-input case (`make bench-cases`); the flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/rengo_ire/` |
 | `make revb` | Revision B from revision A's final database into `build/rengo_ire/revb/` (database, DEF, netlist, GDS, SPEF by corner) |
-| `make signoff` | Everything from a clean checkout to GDS, revision B by ECO and the views of both revisions, then the two `signoff run`s one after the other and the project's own checks (about 54 minutes of stage time to GDS at 8 threads in run 029); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to GDS, revision B by ECO and the views of both revisions, then the two `signoff run`s one after the other and the project's own checks (51:50 to GDS at 8 threads in run 031); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make views` | The hand-off views of each revision (GDS, abstract, timing models and parasitics at three corners, netlist, constraints, pin order) into `build/rengo_ire/views/`, checked against the database |
 | `make integration-doc VIEWS_LABEL="run NNN"` | Regenerates the pin, clock and scan tables of the integration notes from the views |
 | `bash tests/run_bench.sh` | The twelve bench runs in Verilator, for quick use |
