@@ -75,7 +75,7 @@ placement, routing, DRC, LVS, the power grid and IR drop, antennas, constraints 
 in both modes at every corner, slew, capacitance and fanout limits, the clock targets (insertion, skew,
 clock-pin slew, port-register skew), the port budgets of both revisions, revision B's frozen items and its 4%
 goal, the floorplan, scan and reset checks, the views, and CI (`.ci/run` in a fresh clone with an empty HOME:
-at commit 7996776: 6 passed, 7 min 40 s; at 35c4a67: 6 passed, 8 min 22 s).
+at commit 14748b7: 6 passed, 7 min 58 s; at 7996776: 6 passed, 7 min 40 s).
 
 What is open: no sign-off item and no project check; `signoff/pending` is empty in both revisions. The
 weaknesses below stay, and the margins are small.
