@@ -308,11 +308,13 @@ class RengoModel:
             if not self.ctrl & CTRL_EST_EN:
                 self.seen_start = False
         elif address == APPLY:
+            # an ARM written with COMMIT stays pending for the next taken sync
             if data & 2:
                 self.commit_pending = True
-                self.arm = False
-            elif data & 1:
+            if data & 1:
                 self.arm = True
+            elif data & 2:
+                self.arm = False
         elif address == STATUS:
             self.status &= ~(data & 7)
             self.status |= events

@@ -450,7 +450,8 @@ module ire_register_file #(
 
   // Arm for the next chirp start, or commit at once
   // An arm waits one cycle before it can match, so a chirp start that entered the input register
-  // at the arming edge does not apply it.
+  // at the arming edge does not apply it. An ARM written at an apply edge, its own COMMIT's included,
+  // stays pending for the next chirp start.
   assign arm_write = write_hit[APPLY] && access_wdata_q[0];
   assign commit = write_hit[APPLY] && access_wdata_q[1];
   assign arm_apply = in_sync && arm_q && arm_old_q;
@@ -462,11 +463,9 @@ module ire_register_file #(
       arm_old_q <= 1'b0;
       apply_q <= 1'b0;
     end else begin
-      if (commit) begin
-        arm_q <= 1'b0;
-      end else if (arm_write) begin
+      if (arm_write) begin
         arm_q <= 1'b1;
-      end else if (arm_apply) begin
+      end else if (commit || arm_apply) begin
         arm_q <= 1'b0;
       end
       arm_old_q <= arm_q && !apply_now;
