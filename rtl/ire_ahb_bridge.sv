@@ -164,9 +164,12 @@ module ire_ahb_bridge (
     end
   end
 
-  // Toggle the request. It is cleared only while both domains are in reset, and not in the first
-  // reset cycle, so that clk_smp sees hresetn before the toggle moves. A request in flight is never
-  // taken back: clk_smp answers every request, with ERROR if its reset kept it from being performed.
+  // Toggle the request. It is cleared from the second hclk reset cycle while smp_in_reset is high,
+  // which lags clk_smp's release by 2 to 3 hclk edges; this is safe because hreset_q changes one hclk
+  // cycle (10 ns) before the clear and each hclk-to-clk_smp path is bounded to 7.143 ns, so clk_smp
+  // sees the hclk reset no later than the cleared toggle and takes no request at that edge. A request
+  // in flight is never taken back: clk_smp answers every request, with ERROR if its reset kept it from
+  // being performed.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       if (hreset_q && smp_in_reset) begin
