@@ -27,10 +27,13 @@ the plan.
      - One reset asserts alone after an odd number of transfers or with a request in flight. A toggle
        reset to a constant makes the far side replay a stale request or invent one at release.
      - high
-     - No toggle is reset to a constant while the other side runs. The ``clk_smp`` side reloads its
-       last-seen request and acknowledge from the synchronized request during either reset; the
-       ``hclk`` side returns its request to the acknowledge on an abort. Minimum reset lengths are
-       derived from this chain.
+     - The ``clk_smp`` side reloads its last-seen request and acknowledge from the synchronized request
+       during either reset and answers a request that it did not perform with ERROR, so no request is
+       taken back. The ``hclk`` side clears its request toggle only during its own reset while its view of
+       the ``clk_smp`` reset is high, and that view lags the release by 2 to 3 ``hclk`` edges. Its
+       registered reset changes one ``hclk`` cycle before the clear and each crossing is bounded to 7.143
+       ns, so ``clk_smp`` sees the ``hclk`` reset no later than the cleared toggle. Minimum reset lengths
+       are derived from this chain.
      - ``test=reset_smp``, ``test=reset_ahb``, ``test=reset_both``
    * - 3
      - ``rst_smp_n`` asserts while a channel is disabled or the capture buffer is idle. The closed gate

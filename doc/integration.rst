@@ -238,13 +238,14 @@ an AHB input. Both clocks must run during either reset.
    * - ``hresetn``
      - 8 ``hclk`` cycles (80 ns), with ``clk_smp`` running
 
-At power-up, start both clocks, hold both resets for their minimum lengths, and release them in either
-order. The hclk side answers transfers with ERROR until it has seen the release of ``rst_smp_n``, at most
-3 ``clk_smp`` cycles plus 3 ``hclk`` cycles after ``rst_smp_n`` rises. ``make check-reset`` simulates
-both resets applied from power-up, ``rst_smp_n`` for 16 ``clk_smp`` cycles and ``hresetn`` for 8 ``hclk``
-cycles (``tests/cases/reset_minimum.txt``), and checks that ``dac_valid``, ``hreadyout``, ``hresp`` and ``scan_out`` are known after the
-release. The interface document, section Resets, gives the outcome of a transfer in flight at either
-reset.
+At power-up, start both clocks, hold ``rst_smp_n`` low for at least 171 ns and ``hresetn`` for at least 80
+ns, and release them in either order. The hclk side answers transfers with ERROR until it has seen the
+release of ``rst_smp_n``, at most 3 ``clk_smp`` cycles plus 3 ``hclk`` cycles after ``rst_smp_n`` rises.
+``make check-reset`` simulates both resets applied from power-up, ``rst_smp_n`` for 16 ``clk_smp`` cycles,
+which is shorter than its minimum, and ``hresetn`` for 8 ``hclk`` cycles
+(``tests/cases/reset_minimum.txt``), and checks that ``dac_valid``, ``hreadyout``, ``hresp`` and
+``scan_out`` are known after the release. The interface document, section Resets, gives the outcome of a
+transfer in flight at either reset.
 
 Revision B
 ----------

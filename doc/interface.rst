@@ -298,6 +298,7 @@ applied. Reading returns the shadow copy. An apply copies every shadow register 
 * Writing 1 to ``COMMIT`` applies the set at the edge at which the write takes effect and clears a
   pending ``ARM``. ``COMMIT`` reads 0. An ``ARM`` written at an apply edge stays pending for the next
   ``smp_sync``.
+* Writing 0 to ``ARM`` or ``COMMIT`` has no effect.
 * A write to a shadow register at the apply edge lands in the shadow copy only; the apply takes the
   value from before the write.
 

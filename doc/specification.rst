@@ -38,7 +38,7 @@ Lag product
 both exact in 25 bits. The product is valid, ``pv[t]``, when ``v[t]``, ``v[t-1]``, ``CTRL.EST_EN``,
 the estimator has seen a chirp start since ``EST_EN`` was set, and ``s[t]`` is 0. A product that spans a
 chirp boundary or a gap in ``smp_valid`` is therefore never valid, and the fit and the tracking loop
-ignore it. The products are registered after edge t + 1 and the sums after edge t + 2.
+ignore it. ``pv[t]`` uses ``EST_EN`` as it stands after edge t. The products are registered after edge t + 1 and the sums after edge t + 2.
 
 Phase difference
 ~~~~~~~~~~~~~~~~
@@ -105,13 +105,14 @@ Settings used at every edge (``SLOPE_OFFSET``, ``ENV_RATE``, ``CHIP_LENGTH``, ``
 their new values at the edges after the apply edge. Sums wrap at 32 bits. ``cs``, ``cf`` and ``cp`` are the tracking loop's corrections for that edge, zero
 when none arrive.
 
-A victim ``smp_sync`` sample taken at edge t, while ``SYN_EN`` is 1, schedules a restart at edge
+The NCO's step at edge c uses ``SYN_EN`` as it stands after edge c - 1, and a ``smp_sync`` taken at
+edge t schedules a restart if ``SYN_EN`` is 1 after edge t. Such a sample schedules the restart at edge
 t + 10 + d, where d is the current start delay. A later ``smp_sync`` before that edge replaces the
 pending restart, and so does a ``smp_sync`` taken at edge t + 8 + d or t + 9 + d. The current start
 delay is ``START_DELAY`` for the first ``smp_sync`` after an apply or after ``SYN_EN`` rises (an apply
 at edge t + 1 counts as before a ``smp_sync`` taken at edge t), and after each use it changes to
 ``min(max(d + DRIFT, 0), 65535)``. The chip count and chip index wrap when they reach or pass their
-lengths, so a length lowered in mid-chirp wraps at once. ``PMCW`` is taken after edge c + 1 for
+lengths, so a length lowered in mid-chirp wraps at once. ``PMCW`` is taken after edge c for
 ``a[c]``. The loop products formed after edge t + 10 use ``LOOP_GAIN`` as it stands after edge t + 8.
 
 Aggressor sample
@@ -204,9 +205,10 @@ Fixed latencies
      - 24
      - a sample taken at edge t first changes ``dac_iq`` after edge t + 23 (24 edges, bound 26)
    * - ``L_FIT``
-     - 152
-     - the snapshot updates after edge t + 152 for a chirp ending with a ``smp_sync`` taken at edge t;
-       a chirp end less than 144 edges after the last fitted one is not fitted
+     - 153
+     - the snapshot updates, or ``SNAP_OVERRUN`` of a discarded result is set, after edge t + 153 for a
+       chirp ending with a ``smp_sync`` taken at edge t; a chirp end less than 144 edges after the last
+       fitted one is not fitted
    * - ``K_FILL``
      - 8
      - echo masked after a channel restart
@@ -222,14 +224,19 @@ of the pin. Each clock gate's enable is its function enable or the domain's rese
 adds one edge, so every gated register sees at least one reset edge. The ``hclk`` side learns of the
 reset through a two-flop synchronizer and then sends no new request. A request already sent is never
 taken back. The ``clk_smp`` side, while in reset, copies the synchronized request into its last-seen
-request and its acknowledge, and answers a request that it did not perform with ERROR. A response raised
-at the edge that performed an access (a table write and its acknowledge share one edge) still wins, so
-OKAY always means performed and ERROR never has an effect. From the pin, the internal reset takes up
-to 3 ``clk_smp`` edges, the copy into the acknowledge 1 more, its synchronizer into ``hclk`` up to 3
-``hclk`` edges, the ERROR answer 2 and a second queued transfer's ERROR 2 more, about 110 ns in all.
-The minimum ``rst_smp_n`` length in the interface document (24 ``clk_smp`` cycles, 171 ns) covers
-this, so that both a transfer in flight and the next one are answered before the release and a
-transfer can start in the first ``hclk`` cycle after it.
+request and its acknowledge, and answers a request that it did not perform with ERROR. The ``hclk`` side
+clears its request toggle during its own reset while its synchronized view of the ``clk_smp`` reset is
+high, which lags the release of ``clk_smp`` by 2 to 3 ``hclk`` edges. This is safe because its
+registered ``hclk`` reset changes one ``hclk`` cycle (10 ns) before the clear and each ``hclk`` to
+``clk_smp`` path is bounded to 7.143 ns, so ``clk_smp`` sees the ``hclk`` reset no later than the
+cleared toggle and takes no request at that edge. A response raised at the edge that performed an access
+(a table write and its acknowledge share one edge) still wins, so OKAY always means performed and ERROR
+never has an effect. From the pin, the internal reset takes up to 3 ``clk_smp`` edges, the copy into the
+acknowledge 1 more, its synchronizer into ``hclk`` up to 3 ``hclk`` edges, the ERROR answer 2 and a
+second queued transfer's ERROR 2 more, about 110 ns in all. The minimum ``rst_smp_n`` length in the
+interface document (24 ``clk_smp`` cycles, 171 ns) covers this, so that both a transfer in flight and
+the next one are answered before the release and a transfer can start in the first ``hclk`` cycle after
+it.
 
 ``hresetn`` is registered in ``hclk`` and passes a two-flop synchronizer into ``clk_smp``, which returns
 its view through another synchronizer. After release the ``hclk`` side holds the first transfer until

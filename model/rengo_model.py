@@ -10,7 +10,7 @@ from rengo_arith import (cordic_angle, echo_term, fit_line, lag_product, neg16, 
 # of those changes. An apply at edge r restarts the Doppler phase at index r + K_DOP, and
 # a channel uses its new gain from index r + K_GAIN and its new enable and delay, with the
 # start of the fill mask, from index r + K_ENABLE.
-L_FIT = 152
+L_FIT = 153
 # a chirp end is fitted only this many edges or more after the last fitted one
 FIT_ENGINE_BUSY = 144
 K_DOP = 1
