@@ -204,6 +204,23 @@ def test_arm_applies_at_the_next_sync_only():
     assert host(model, regs.APPLY) == (True, 0)
 
 
+def test_arm_written_with_commit_stays_pending():
+    model = programmed([(regs.DIRECT_GAIN, 0x1000)])
+    host(model, regs.DIRECT_GAIN, 0x2000)
+    host(model, regs.APPLY, 3)
+    model.step()
+    assert model.active[regs.DIRECT_GAIN] == 0x2000
+    assert host(model, regs.APPLY) == (True, 1)
+    host(model, regs.DIRECT_GAIN, 0x3000)
+    stream(model, [(0, 1, 0)] * 5)
+    assert model.active[regs.DIRECT_GAIN] == 0x2000
+    t = model.edge + 1
+    stream(model, [(1, 1, 0), (0, 1, 0)])
+    assert model.direct_gain_history[t] == 0x2000
+    assert model.direct_gain_history[t + 1] == 0x3000
+    assert host(model, regs.APPLY) == (True, 0)
+
+
 def test_snapshot_freeze_and_overrun():
     model = RengoModel(fit_latency=20)
     host(model, regs.CTRL, regs.CTRL_EST_EN)
