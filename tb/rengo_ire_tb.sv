@@ -1488,6 +1488,8 @@ module rengo_ire_tb;
     for (int point = 0; point < 3; point++)
       smp_reset_point(3.0 * length * 10.0 + real'($urandom_range(9000)) / 1000.0, point);
     read_back_all();
+
+    run_commit_arm();
   endtask
 
   task automatic run_reset_smp();
@@ -1635,6 +1637,88 @@ module rengo_ire_tb;
     channels = int'(rdata[3:0]);
     if (status != OKAY || channels < 3 || channels > 6 || rdata[31:4] != 0)
       abort_run($sformatf("CONFIG reads 0x%08h with response %0d", rdata, status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // ARM and COMMIT in one write
+
+  // START_DELAY is the shadow setting whose applied value shows at the ports, as the first dac_valid
+  task automatic run_commit_arm();
+    int          first_delay = 48;
+    int          second_delay = 17;
+    int          sync_at;
+    int          restart;
+    int          length;
+    int          used_delay;
+    realtime     assert_at;
+    realtime     released;
+
+    // hold the sample input quiet, so that no smp_sync is taken before the stream
+    background = 0;
+    @(negedge clk_smp);
+    smp_sync <= 1'b0;
+    smp_valid <= 1'b0;
+    smp_iq <= 24'h0;
+
+    // reset both domains, then wait out the time the hclk side may take to see the release
+    $display("%s: ARM and COMMIT in one write, both resets first", test);
+    hreset_length = ahb_reset_low;
+    hreset_at = hcycle + 2;
+    assert_at = clear_of_edges(hclk_edge_time(hreset_at) + real'($urandom_range(6000)) / 1000.0);
+    released = clear_of_edges(assert_at + smp_reset_low);
+    drive_smp_reset(assert_at, released);
+    while (hreset_busy || hcycle <= hreset_at)
+      @(negedge hclk);
+    hreset_at = -1;
+    board_smp_reset();
+    #(3.0 * smp_period + 30.0);
+    wait_hclk(1);
+    bus_read_config();
+    read_expect(ADDR_APPLY, 32'h0, 32'hFFFF_FFFF);
+
+    // commit the first delay and arm in the same transfer
+    $display("%s: START_DELAY %0d, then APPLY 0x3 in one write", test, first_delay);
+    write_okay(ADDR_CTRL, 32'h2);
+    write_okay(ADDR_START_DELAY, first_delay);
+    write_okay(ADDR_APPLY, 32'h3);
+    read_expect(ADDR_APPLY, 32'h1, 32'hFFFF_FFFF);
+
+    // change the shadow copy while the arm is pending
+    $display("%s: START_DELAY %0d with ARM pending", test, second_delay);
+    write_okay(ADDR_START_DELAY, second_delay);
+    read_expect(ADDR_START_DELAY, second_delay, 32'hFFFF_FFFF);
+    read_expect(ADDR_APPLY, 32'h1, 32'hFFFF_FFFF);
+
+    // build a stream with one taken smp_sync
+    // DIRECT_GAIN and CH_ENABLE keep their reset value 0, so dac_iq stays 0 and only dac_valid moves.
+    sync_at = 6 + $urandom_range(5);
+    restart = sync_at + 10 + second_delay;
+    length = restart + 11 + 40;
+    for (int k = 0; k < length; k++) begin
+      bit valid = (k == sync_at) || (k > sync_at && $urandom_range(7) != 0);
+      stream_memory[k] = {2'b00, k == sync_at, valid, 24'($urandom)};
+      expect_memory[k] = {3'b001, k - 11 >= restart, 32'h0};
+    end
+    have_alternate = 0;
+    stream_length = length;
+    $display("%s: smp_sync at stream cycle %0d, dac_valid expected from cycle %0d", test, sync_at, restart + 11);
+    play_stream();
+
+    // name the delay that the aggressor chirp started with
+    // dac_valid rises 21 cycles plus the start delay after the cycle that carries the smp_sync.
+    used_delay = valid_first - 21 - sync_at;
+    $display("%s: stream done, %0d output mismatches, dac_valid from cycle %0d, start delay %0d", test,
+             output_mismatches, valid_first, used_delay);
+    if (valid_first < 0)
+      fail("dac_valid never rose after the armed smp_sync");
+    else if (used_delay != second_delay)
+      fail($sformatf("the chirp started with delay %0d, expected %0d", used_delay, second_delay));
+
+    // check that the sync spent the arm
+    read_expect(ADDR_APPLY, 32'h0, 32'hFFFF_FFFF);
+    read_expect(ADDR_START_DELAY, second_delay, 32'hFFFF_FFFF);
+    write_okay(ADDR_CTRL, 32'h0);
+    $display("%s: ARM and COMMIT in one write done, %0d mismatches", test, errors);
   endtask
 
   // ------------------------------------------------------------------
@@ -1985,6 +2069,7 @@ module rengo_ire_tb;
       "reset_both": run_reset_both();
       "reset_ahb_release": run_reset_ahb_release();
       "gated_reset": run_gated_reset();
+      "commit_arm": run_commit_arm();
       default: play_vectors(test);
     endcase
     finish_run();
