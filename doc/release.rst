@@ -15,6 +15,11 @@ reaches the registers and tables over AHB-Lite. Each release is named by its com
      - Run
      - Levels
      - Verdict
+   * - 1.4
+     - 2def496 (layouts of 8288676, the same stage inputs)
+     - 044, from a clean checkout, with the sign-offs run by level
+     - revisions A and B, four-channel derivative
+     - SIGNOFF PASS for revision A and the derivative, revision B running (section Release 1.4)
    * - 1.3
      - 6d93255
      - 043, one ``make signoff`` from a clean checkout
@@ -40,6 +45,54 @@ reaches the registers and tables over AHB-Lite. Each release is named by its com
      - 016
      - revisions A and B
      - not signed off
+
+Release 1.4
+-----------
+
+Release 1.4 delivers the same three levels as release 1.3 with one change to the RTL. An ``ARM`` written in
+the same ``APPLY`` write as ``COMMIT`` was dropped by release 1.3, and it now stays pending for the next
+chirp start, as the interface document's section Shadow registers and apply gives. A host that commits a
+set and arms the next one in one write (0x3) therefore gets the second apply at the next ``smp_sync``
+without a second write. Every level was laid out again from the RTL with release 1.3's flow, and revision B
+is again the ECO on revision A's routed database. Revision A and the derivative are signed off; revision B's
+sign-off and revision A's and B's project checks were still running when this was written.
+
+=============== ==================================================================================
+Level           Run 044 sign-off
+=============== ==================================================================================
+rengo_ire       SIGNOFF PASS, 29 passed
+rengo_ire_revb  sign-off running
+rengo_ire_ch4   SIGNOFF PASS, 29 passed
+=============== ==================================================================================
+
+=================================== ============================ ============================ ============================
+Figure (sign-off, run 044)          Revision A                   Revision B                   Derivative
+=================================== ============================ ============================ ============================
+func setup, slow / typ / fast (ns)  +0.059 / +2.674 / +3.171     running                       +0.094 / +2.753 / +3.196
+Hold, slow / typ / fast (ns)        +0.393 / +0.212 / +0.101     running                       +0.384 / +0.221 / +0.104
+clk_smp insertion / skew (ns)       check running                 same tree                    2.305 / 0.538
+hclk insertion / skew (ns)          check running                 same tree                    0.490 / 0.009
+Clock-pin slew, typical             60.2 ps                      running                       68.4 ps
+Electrical, antennas, DRC, LVS      0 over; 0; pass; pass        running                       0 over; 0; pass; pass
+IR drop (worst rail)                0.229%                       running                       0.149%
+Power, bench workload               69.7 mW                      running                       78.1 mW
+=================================== ============================ ============================ ============================
+
+Shift-mode setup is over +4.5 ns at every level and corner. The run record (run 044) gives the rest: how
+the run was made, TNS, the worst paths and what it did not measure. Revision A's RTL check proves 6,290 of
+its 6,291 register next states and leaves one (``u_loop.product_f_q[23]``) to random simulation, which
+found no difference; the derivative's is a full proof.
+
+What changed since release 1.3:
+
+* RTL: the ``APPLY`` arm register takes a written ``ARM`` before ``COMMIT`` and a taken arm, and the
+  bridge's comment on the request toggle gives why its clear in reset is safe.
+* Reference model: the same ``APPLY`` priority, and ``L_FIT`` reads 153. Both vector sets are unchanged.
+* Bench: an ``ARM`` and ``COMMIT`` test at the end of ``test=host`` (``+test=commit_arm`` alone), which fails
+  on release 1.3's register file.
+* Documents: the ``PMCW`` edge, ``L_FIT`` of 153, the request toggle's clear in reset, one power-up reset
+  length, writes of 0 to ``ARM`` and ``COMMIT``, and the edges at which ``SYN_EN`` and ``EST_EN`` act. The
+  integration notes' generated tables come from run 044's views.
 
 Release 1.3
 -----------

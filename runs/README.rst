@@ -53,3 +53,5 @@ Area is the standard-cell area as placed, in mm2. Overflow and DRC columns stay 
    042_revb_clock_spacing, eco, , , , , , , , 
    043_release_run_1_3, signoff, 0.094, 0.0, 3.447, 0.0, 0.101, 0, 0, 1.703
    043_release_run_1_3 (derivative), signoff, 0.022, 0.0, 3.294, 0.0, 0.084, 0, 0, 1.946
+   044_release_run_1_4, signoff, 0.059, 0.0, 3.445, 0.0, 0.101, 0, 0, 1.703
+   044_release_run_1_4 (derivative), signoff, 0.094, 0.0, 3.221, 0.0, 0.104, 0, 0, 1.946

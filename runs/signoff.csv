@@ -4,37 +4,37 @@ rengo_ire,bench_loop_latency_cycles,24
 rengo_ire,bench_samples_per_cycle,1
 rengo_ire,bench_sustained_end_ns,133826
 rengo_ire,bench_sustained_start_ns,61000
-rengo_ire,cell_area_um2,1.08918e+06
+rengo_ire,cell_area_um2,1.08893e+06
 rengo_ire,core_area_um2,2.99178e+06
 rengo_ire,die_area_um2,3.12503e+06
 rengo_ire,excepted_endpoints,344
 rengo_ire,exceptions,13
-rengo_ire,hold_slack_ns,0.10126
+rengo_ire,hold_slack_ns,0.100702
 rengo_ire,max_delays_ns,7.143
 rengo_ire,period_ns,7.143
-rengo_ire,power_mw,69.4124
-rengo_ire,setup_slack_ns,0.094324
-rengo_ire,synth_cells,64958
+rengo_ire,power_mw,69.6972
+rengo_ire,setup_slack_ns,0.059044
+rengo_ire,synth_cells,64963
 rengo_ire,timed_endpoints,31521
-rengo_ire,wire_length_um,3.5426e+06
+rengo_ire,wire_length_um,3.60494e+06
 rengo_ire_ch4,bench_cycles,18733
 rengo_ire_ch4,bench_loop_latency_cycles,24
 rengo_ire_ch4,bench_samples_per_cycle,1
 rengo_ire_ch4,bench_sustained_end_ns,133826
 rengo_ire_ch4,bench_sustained_start_ns,61000
-rengo_ire_ch4,cell_area_um2,1.23592e+06
+rengo_ire_ch4,cell_area_um2,1.23613e+06
 rengo_ire_ch4,core_area_um2,3.42028e+06
 rengo_ire_ch4,die_area_um2,3.56266e+06
 rengo_ire_ch4,excepted_endpoints,344
 rengo_ire_ch4,exceptions,13
-rengo_ire_ch4,hold_slack_ns,0.083901
+rengo_ire_ch4,hold_slack_ns,0.104236
 rengo_ire_ch4,max_delays_ns,7.143
 rengo_ire_ch4,period_ns,7.143
-rengo_ire_ch4,power_mw,78.0036
-rengo_ire_ch4,setup_slack_ns,0.022354
-rengo_ire_ch4,synth_cells,73296
+rengo_ire_ch4,power_mw,78.104
+rengo_ire_ch4,setup_slack_ns,0.094255
+rengo_ire_ch4,synth_cells,73498
 rengo_ire_ch4,timed_endpoints,35653
-rengo_ire_ch4,wire_length_um,3.87128e+06
+rengo_ire_ch4,wire_length_um,3.8874e+06
 rengo_ire_revb,bench_cycles,18733
 rengo_ire_revb,bench_loop_latency_cycles,24
 rengo_ire_revb,bench_samples_per_cycle,1

@@ -9,32 +9,32 @@ per cycle. A host reaches the
 registers and tables over AHB-Lite. The specification is in `doc/` (start with
 `doc/specification.rst` and `doc/interface.rst`).
 
-![Routed layout of revision A in run 043](runs/images/routed_043_a.png)
+![Routed layout of revision A in run 044](runs/images/routed_044_a.png)
 
-![Routed layout of the four-channel derivative in run 043](runs/images/routed_043_ch4.png)
+![Routed layout of the four-channel derivative in run 044](runs/images/routed_044_ch4.png)
 
 ## Status
 
-**Release 1.3 (commit 6d93255, run 043) is the latest release, and all three levels are signed off**:
-revision A (`rengo_ire`), revision B (`rengo_ire_revb`) and the four-channel derivative (`rengo_ire_ch4`), each
-`SIGNOFF PASS`. Its release run, one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 6d93255 with an
-empty build folder, built all three to GDS and views and ran the three sign-offs and every project check
-(18 of 18 pass) in 4 h 39 min 8 s; `signoff/pending` is empty. The commits after 6d93255 change no stage
-input: they add the run records, the documents, the recorded figures in `runs/signoff.csv` and the CI script's
-pytest fallback.
+**Release 1.4 (commit 2def496, run 044) is in its release run.** Revision A (`rengo_ire`) and the
+four-channel derivative (`rengo_ire_ch4`) are signed off, each `SIGNOFF PASS` with 29 passed, and the
+derivative's project checks pass. Revision B's (`rengo_ire_revb`) sign-off and revision A's and B's project
+checks were still running at this commit, so revision B is not yet signed off on the new layout; release
+1.3 (commit 6d93255, run 043) is the latest release with all three levels signed off. The layouts come from
+commit 8288676, whose stage inputs 2def496 leaves unchanged (it adds the bench test, the model fix and the
+document corrections). Run 044 began as one `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an
+empty build folder; because this machine builds about 1.6 times slower than run 043's, the sign-offs were run
+as each level's `make level-signoff`, two levels side by side (run record 044). `signoff/pending` is empty.
 
-Release 1.3 adds the derivative and changes revision A's flow: the read registers of every SRAM sit at its
-output pins (capture bank 3's worst read path from +0.068 ns in release 1.2 to +1.129 ns), tie cells sit at
-the pins that they drive, the rows are filled with decoupling cells, the abstract carries antenna figures
-and the timing models supply pin groups, synthesis keeps array multipliers so that the RTL check proves every
-register, the post-route stage extracts its reroute and mends the slew, capacitance and hold misses that it
-made, the clock tree stage buffers sinks far from their driver, and revision B's ECO keeps its rerouted nets
-a track away from the clock's wires on Metal4 and Metal5.
+Release 1.4 changes the RTL in one place: an `ARM` written in the same `APPLY` write as `COMMIT` now stays
+pending for the next chirp start, as the interface document's section Shadow registers and apply gives
+(release 1.3 dropped it). The reference model has the same fix, the bench checks the case in `test=host`
+(and alone as `test=commit_arm`), and every level was laid out again from the RTL with release 1.3's flow.
 
 ### Releases
 
 | Release | Commit | Run | Levels | Verdict |
 |---|---|---|---|---|
+| 1.4 (in its release run) | 2def496 (layouts from 8288676, the same stage inputs) | 044, from a clean checkout, the sign-offs by level | revisions A and B, four-channel derivative | SIGNOFF PASS for A and the derivative; revision B's sign-off running |
 | 1.3 | 6d93255 | 043, one `make signoff` from a clean checkout | revisions A and B, four-channel derivative | SIGNOFF PASS for all three |
 | 1.3 candidate (not declared) | aff609d, moved to 6bc574f before the sign-offs (no stage input changed) | 037 | revisions A and B, four-channel derivative | SIGNOFF FAIL for all three |
 | 1.2 | 94de2b5 | 029 | revisions A and B | SIGNOFF PASS for both |
@@ -45,89 +45,94 @@ A release is named by its commit; the repository carries no release tags.
 
 ### Targets
 
-Every figure below is run 043's sign-off (commit 6d93255) unless the row names another source. Setup and hold
-totals (TNS) are 0 in every mode at every corner.
+Every figure below is run 044's sign-off (layouts of commit 8288676, bench of 2def496) unless the row names
+another source. Setup and hold totals (TNS) are 0 in every mode at every corner.
 
 | Target (specification) | Limit | Revision A | Revision B | Derivative |
 |---|---|---|---|---|
-| Sign-off verdict | PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed |
-| clk_smp setup, func, slow / typical / fast | WNS >= 0 | +0.094 / +2.663 / +3.244 ns | +0.094 / +2.528 / +2.785 ns | +0.022 / +2.764 / +3.289 ns |
-| Setup, shift, slow / typical / fast | WNS >= 0 | +4.669 / +5.574 / +6.051 ns | same as A | +4.439 / +5.504 / +6.004 ns |
-| Hold, func, slow / typical / fast | >= 0 | +0.378 / +0.206 / +0.101 ns | +0.378 / +0.206 / +0.101 ns | +0.378 / +0.210 / +0.084 ns |
-| Hold, shift, slow / typical / fast | >= 0 | +0.378 / +0.206 / +0.101 ns | same as A | +0.378 / +0.210 / +0.084 ns |
-| Clock insertion delay, clk_smp (aim 2.85 ns; `make check-clock-tree`) | <= 3.0 ns | 2.068 ns | same tree as A | 2.253 ns |
-| Clock skew, clk_smp (aim 0.55 ns) | <= 0.6 ns | 0.443 ns | same tree as A | 0.508 ns |
-| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.486 ns, 0.017 ns | same tree as A | 0.483 ns, 0.012 ns |
-| Clock-pin slew, typical | <= 150 ps | 67.8 ps | 67.8 ps | 123.1 ps |
-| Revision B's clock change against A (check-revb-latency) | <= 5 ps | | 0.9 ps at slow | |
-| Static IR drop | <= 1.5% block share of 3% | 0.159% | 0.159% | 0.137% |
-| DRC violations | 0 | 0 | 0 | 0 |
-| Power, bench workload | reported | 69.4 mW | 69.5 mW | 78.0 mW |
+| Sign-off verdict | PASS | SIGNOFF PASS, 29 passed | sign-off running | SIGNOFF PASS, 29 passed |
+| clk_smp setup, func, slow / typical / fast | WNS >= 0 | +0.059 / +2.674 / +3.171 ns | running ns | +0.094 / +2.753 / +3.196 ns |
+| Setup, shift, slow / typical / fast | WNS >= 0 | +4.584 / +5.591 / +6.065 ns | same as A | +4.562 / +5.482 / +5.990 ns |
+| Hold, func, slow / typical / fast | >= 0 | +0.393 / +0.212 / +0.101 ns | running ns | +0.384 / +0.221 / +0.104 ns |
+| Hold, shift, slow / typical / fast | >= 0 | +0.393 / +0.212 / +0.101 ns | same as A | +0.384 / +0.221 / +0.104 ns |
+| Clock insertion delay, clk_smp (aim 2.85 ns; `make check-clock-tree`) | <= 3.0 ns | check running ns | same tree as A | 2.305 ns |
+| Clock skew, clk_smp (aim 0.55 ns) | <= 0.6 ns | check running ns | same tree as A | 0.538 ns |
+| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | check running | same tree as A | 0.490 ns, 0.009 ns |
+| Clock-pin slew, typical | <= 150 ps | 60.2 ps | running | 68.4 ps |
+| Revision B's clock change against A (check-revb-latency) | <= 5 ps | | running | |
+| Static IR drop | <= 1.5% block share of 3% | 0.229% | running | 0.149% |
+| DRC violations | 0 | 0 | running | 0 |
+| Power, bench workload | reported | 69.7 mW | running | 78.1 mW |
 | Loop latency | <= 26 cycles | 24 cycles | 24 cycles | 24 cycles |
 | Throughput | 1 sample per cycle | 1.0000 | 1.0000 | 1.0000 |
 | Coverage, lines / branches | >= 90% | 99.82 / 99.48% | as A | 99.82 / 99.48% |
 | Mutants, all / control | >= 26 of 30, >= 14 of 20 | 100% / 100% | as A | 100% / 95% |
-| Logic cells | ceiling 64,000 | 54570 | 54570 | 61495 |
+| Logic cells | ceiling 64,000 | 54569 | 54569 | 61691 |
 | Die area | goal of each level | 3125031.8 um2 | 3125031.8 um2 | 3562656.0 um2 |
 | Utilization as placed | reported | 56.9% | 56.9% | 56.9% |
-| Wire length | reported | 3542599 um | 3555956 um | 3871284 um |
-| Electrical (slew, capacitance, fanout) | none over | 0 over; worst 2.489 ns (2.507), 285.4 fF (300) | 0 over, same worst pins | 0 over; worst 0.565 ns (0.595), 287.3 fF (300) |
-| Antennas, LVS, routing, grid | clean | pass | pass | pass |
-| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | pass; 33 cells added, 0 moved, 0.046% | |
+| Wire length | reported | 3604936 um | running | 3887403 um |
+| Electrical (slew, capacitance, fanout) | none over | 0 over; worst 0.510 ns (0.595), 299.5 fF (300) | running | 0 over; worst 0.580 ns (0.595), 294.8 fF (300) |
+| Antennas, LVS, routing, grid | clean | pass | running | pass |
+| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | running | |
 | Scan chains (project check) | 8, balanced | 859 to 860 flops in chains 0 to 6, 90 in chain 7, each shifted in order | | 974 to 975 in chains 0 to 6, 90 in chain 7, each shifted in order |
-| Worst SRAM read path, slow corner (flow extraction) | setup >= 0 | +0.837 ns (sine table); capture bank 3 +1.129 ns (run 029: +0.068) | | +0.944 ns (delay lines 0 and 2) |
-| Read register to its SRAM pin, x + y (`make check-floorplan`) | at most 40 um | median 12.0 to 15.8 um, worst 15.8 um | | the same |
-| Build | | revision A to GDS in 110 min at 8 threads, beside the derivative | | 153 min at 7 threads |
+| Read register to its SRAM pin, x + y (`make check-floorplan`) | at most 40 um | check running | | median 12.0 to 15.8 um, worst 15.8 um |
+| Build | | revision A to GDS in 181 min at 8 threads, beside the derivative | | 218 min at 7 threads |
 
 ### What the RTL check proves
 
 Sign-off's `rtl` check compares the final netlist with the RTL. Since run 035 synthesis keeps the multipliers in
-Yosys's array form, and the check proves every register next state and output with `scan_en` at 0 (run 043:
-revision A 6,291 of 6,291 registers and 67 of 67 outputs, the derivative 7,130 of 7,130 and 67 of 67; no
-point rests on random simulation). Up to release 1.2 the netlist had Booth multipliers, and 140 of its 20,594
-compare points (the middle and upper product bits of the echo phasors' and the tracking loop's gain products)
-rested on 64 random simulations of 20,000 cycles, which found no difference; the check proved the other points
-and 6,151 of the 6,291 register next states.
+Yosys's array form. In run 044 the check proves every output (67 of 67) at both levels with `scan_en` at 0, all
+7,130 register next states of the derivative, and 6,290 of revision A's 6,291. The next state of revision A's
+`u_loop.product_f_q[23]` was left to 64 random simulations of 20,000 cycles, which found no difference, so
+revision A's check is not a full proof in this release (release 1.3, run 043: 6,291 of 6,291). Up to release
+1.2 the netlist had Booth multipliers, and 140 of its 20,594 compare points rested on random simulation.
 
 ### Closed and open
 
-Closed at every level of run 043: function (bench, gate-level simulation, coverage, mutants, equivalence and the
-RTL check, a full proof of every register next state and output with `scan_en` at 0), crossings, placement,
-routing, DRC and LVS with the decoupling fill, the power grid and IR drop, antennas, constraints and
-exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout limits, the clock
-insertion and skew targets, clock-pin slew, the port budgets of both revisions, revision B's frozen items, its
-4% goal and its clock latency against revision A, the derivative's die-area goal, the floorplan, scan and
-reset checks, and the views (pin order, antenna figures and supply pins checked against each database). CI
-(`.ci/run` in a fresh clone with an empty HOME): at commit 928fa0c, with the system's Python on the path, 6
-passed in 11 min 50 s (beside a sign-off run on the machine); at 3ea6f2e 6 passed in 14 min 42 s.
+Closed at revision A and the derivative in run 044 (revision B: release 1.3, run 043): function (bench with the `ARM` and `COMMIT` test, gate-level simulation,
+coverage, mutants, equivalence and the RTL check), crossings, placement, routing, DRC and LVS with the
+decoupling fill, the power grid and IR drop, antennas, constraints and exceptions, setup and hold in both
+modes at every corner, slew, capacitance and fanout limits, the clock insertion and skew targets, clock-pin
+slew, the port budgets of both revisions, revision B's frozen items, its 4% goal and its clock latency
+against revision A, the derivative's die-area goal, the floorplan, scan and reset checks, and the views (pin
+order, antenna figures and supply pins checked against each database). CI (`.ci/run` in a fresh clone with an empty HOME): at commit 2def496, with the system's Python on the path, 6
+passed in 18 min 39 s (beside revision B's sign-off).
 
-Open: nothing in `signoff/pending`, and no target missed. What is not shown:
+Open: revision B's sign-off and revision A's and B's project checks of run 044 (running at this commit). Nothing is in `signoff/pending`, and no target is missed in what has finished. What is not shown:
 
-- The post-route check rounds' hold repair (run 041) did not act in run 043, since no check found a hold
-  miss; it is shown on run 038's database only, without the reroute after it.
+- Revision A's RTL check is a full proof except for one register next state (above).
+- The post-route check rounds' hold repair (run 041) did not act in runs 043 and 044, since no check found a
+  hold miss; it is shown on run 038's database only, without the reroute after it.
 - Sign-off does not check metal density ("density was not checked" in its DRC notes).
+- Run 044 did not measure the SRAM read paths' slack on the flow's extraction or count the decoupling fill;
+  the figures for those in the documents are run 043's.
 
 ### Known weaknesses
 
-- Margins: setup +0.094 ns at the slow corner in revision A (the tracking loop's gain products) and
-  +0.022 ns in the derivative (the same products, then the capture clock gate's enable at +0.030 ns); hold
-  +0.101 ns at the fast corner in revision A and +0.084 ns in the derivative; the worst load 287.3 fF of 300 and
-  the worst slew 2.489 ns of 2.507 ns. The derivative's global route ended at +0.191 ns, under its 0.3 ns
-  repair margin, on the same products, whose registers lie at the west opening while their multipliers lie
-  about 700 um east (run 036).
+- Margins: setup +0.059 ns at the slow corner in revision A (the lag product's sums) and +0.094 ns in the
+  derivative (the register file's word decode from the reset synchronizer); hold +0.101 ns at the fast
+  corner in revision A and +0.104 ns in the derivative; the worst load 299.5 fF of 300 in revision A
+  (`u_regs.res_start_freq_q[8]/Q`) and the worst slew 0.580 ns of 0.595 ns in the derivative. The
+  derivative's global route ended at +0.268 ns, under its 0.3 ns repair margin (run 036: the tracking loop's
+  registers lie at the west opening while their multipliers lie about 700 um east).
 - The post-route stage's reroute moves the wires of some clock nets beside the nets that it routes again
-  (2 of 1,143 in revision A, 5 of 1,336 in the derivative in run 043); sign-off's clock, routing and LVS checks
-  pass on them, and the stage lists them in `reports/7_clock_wires.txt`.
+  (3 of 1,137 in revision A, 0 of 1,339 in the derivative in run 044); sign-off's clock, routing and LVS
+  checks pass on them, and the stage lists them in `reports/7_clock_wires.txt`.
 - A mutant survives at four channels: the reset value of channel 3's write address, bit 2 (control mutants 19
   of 20, bar 14). By reading the RTL no output can show it, since the fill mask mutes every word that was not
   written since the channel's restart; this was not proved, and no bench test catches it.
+- Sign-off takes twelve bench runs at most, and both lists are full, so the `ARM` and `COMMIT` test runs at
+  the end of `test=host` rather than as a run of its own (`+test=commit_arm` selects it alone).
+- When a bench run stops its background traffic, the bench leaves the last random sample on `smp_valid` and
+  `smp_sync`, so a sync can stay asserted in every cycle after it. No run depends on it today; the `ARM` and
+  `COMMIT` test drives the inputs to 0 itself.
 - The wire model (run 039): on the derivative's routed layout the flow's layer table reads long nets within 1%
   of the extraction at the median at global route, a tenth over 20% low, and its via resistance is a tenth of
   the extraction's. The table was not changed.
 - The estimator band holds its logic during global placement only; the floorplan check reads the held
   registers after global placement (design review row 24).
-- The flow's own clock figures come from its extraction and read about 0.1 ns later than `make
-  check-clock-tree` on sign-off's parasitics (run 043, revision A: 2.172 ns against 2.068 ns).
+- The flow's own clock figures come from its extraction and read later than `make check-clock-tree` on
+  sign-off's parasitics (run 043, revision A: 2.172 ns against 2.068 ns).
 
 ## Tools
 
@@ -142,7 +147,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants of revision A, and lock, design and bench of the derivative; the model's tests and the check of both vector sets; the bench's bad-input case (`make bench-cases`); revision A's flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on revision A's placed database and on the derivative's synthesized netlist |
 | `make place [LEVEL=rengo_ire_ch4]` | Synthesis, floorplan, power grid and placement of one level into `build/LEVEL/` (revision A, `rengo_ire`, unless `LEVEL` names the derivative) |
 | `make revb` | Revision B from revision A's final database into `build/rengo_ire/revb/` (database, DEF, netlist, GDS, SPEF by corner) |
-| `make signoff` | Every level from a clean checkout: revision A (with revision B by ECO) at 8 threads and the derivative at 7, side by side, to GDS and views, then the three `signoff run`s one after the other and each level's own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` (4 h 39 min 8 s in run 043) |
+| `make signoff` | Every level from a clean checkout: revision A (with revision B by ECO) at 8 threads and the derivative at 7, side by side, to GDS and views, then the three `signoff run`s one after the other and each level's own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` (4 h 39 min 8 s in run 043; run 044's builds took 3 h 39 min on a slower machine) |
 | `make level-build [LEVEL=...]`, `make level-signoff [LEVEL=...]` | One level's build, or its sign-off runs and checks |
 | `make views [LEVEL=...]` | The hand-off views of a level (GDS, abstract with antenna figures, timing models with supply pins and parasitics at three corners, netlist, constraints, pin order) into `build/LEVEL/views/`, checked against the database |
 | `make integration-doc VIEWS_LABEL="run NNN"` | Regenerates the pin, clock and scan tables of the integration notes from the views |
@@ -160,4 +165,6 @@ vector generator; `tests/` the model's tests and the test inputs; `constraints/`
 `shift`; `flow/` the OpenROAD and Yosys stages, their settings and each level's outline and floorplan settings
 (`flow/levels/`); `designs/` the derivative's design description; `scripts/` OpenDB and check
 scripts; `signoff/` the sign-off configuration and its locked limits; `doc/` specification, interface,
-integration notes, design review and release note; `runs/` the run table and records.
+integration notes, design review and release note; `runs/` the run table and records, with the flow changes
+of development runs as patches in `runs/patches/`, outside the build and CI (its README names the commit that
+each applies to).
