@@ -284,8 +284,8 @@ specification and the floorplan, before its first routed run; those findings fol
      - medium
      - Outline and floorplan settings per level (``flow/levels/LEVEL.toml``); the planner has rows for
        N = 3 and N = 4. Revisions A and B are rebuilt and signed off again with the derivative.
-     - one ``make signoff`` of all three configurations (run 043: SIGNOFF PASS for all three; run 037 had
-       failed on ``electrical``); the ``record`` figures of every level written by run 043
+     - one ``make signoff`` of all three configurations (runs 043 and 044: SIGNOFF PASS for all three; run
+       037 had failed on ``electrical``); the ``record`` figures of every level written by run 044
    * - 30
      - The Makefile's TOP named both the top module and the level, so a derivative build found no module, or
        signed off revision A's configuration, built revision B on it and rewrote revision A's feed points.
@@ -332,7 +332,7 @@ specification and the floorplan, before its first routed run; those findings fol
      - medium
      - The tree is built as in revision A (trunk in the west opening, a tap for each band, gated branches
        balanced); the clock tree stage's reading and ``make check-clock-tree`` are held to the 2.85 ns aim.
-     - the derivative's ``make check-clock-tree`` (run 043: 2.253 ns insertion, 0.508 ns skew)
+     - the derivative's ``make check-clock-tree`` (run 044: 2.305 ns insertion, 0.538 ns skew)
    * - 36
      - With a 2.9 ns output delay, the DAC outputs leave about 3.0 ns for the clock latency at the DAC
        registers, so the budget runs out at the 3.0 ns insertion target.

@@ -168,7 +168,7 @@ output registers and run west to east in this order, which ``eco/revb_dac_pins.t
 .. literalinclude:: ../eco/revb_dac_pins.txt
    :lines: 2-
 
-On run 043's layout they lie from x = 2,060.6 um (``dac_valid``) to x = 2,183.5 um (``dac_iq[31]``).
+On run 044's layout they lie from x = 2,068.3 um (``dac_valid``) to x = 2,191.2 um (``dac_iq[31]``).
 Each port has a x4 buffer halfway between revision A's port buffer and its pin.
 
 In revision B they are timed with an output delay of 3.6 ns, and the sample inputs with an input delay
@@ -179,8 +179,8 @@ Clocks and resets
 
 Both clocks enter at the southwest corner, from the chip's clock block, and are asynchronous to each
 other. The block's own tree is to add at most 3.0 ns of insertion delay in each domain at the slow
-corner; in run 043 ``clk_smp`` takes 2.07 ns with 0.44 ns of skew and ``hclk`` 0.49 ns in revision A, and
-2.25 ns with 0.51 ns and 0.48 ns in the derivative (``make check-clock-tree`` on sign-off's parasitics).
+corner; in run 044 ``clk_smp`` takes 2.02 ns with 0.44 ns of skew and ``hclk`` 0.48 ns in revision A, and
+2.31 ns with 0.54 ns and 0.49 ns in the derivative (``make check-clock-tree`` on sign-off's parasitics).
 Port budgets count from the mean clock arrival at the registers, so the top should balance its clock
 to the block's pin with that insertion in mind. ``hresetn`` must be released in step with ``hclk``, as
 AHB-Lite requires; it is timed as an AHB input at 4.5 ns. ``rst_smp_n`` may come from any source.
@@ -199,8 +199,8 @@ quarter pitch above the core's south edge and ``VSS`` half a pitch above ``VDD``
 the Makefile, written out by ``scripts/power_sources.py``). A coarser pitch raises the block's drop. The
 3% limit per rail of the specification covers the whole path from your supply pads to the block's
 cells, so the drops of the two levels add. The block takes half of it, 1.5% (16 mV of the slow corner's
-1.08 V) per rail, and your grid down to the strap crossings the other 1.5%. In run 043 revision A's drop at
-this pitch was 0.159% (1.72 mV), the larger of its two rails.
+1.08 V) per rail, and your grid down to the strap crossings the other 1.5%. In run 044 revision A's drop at
+this pitch was 0.229% (2.48 mV), the larger of its two rails.
 
 Halos and keep-outs
 -------------------

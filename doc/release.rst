@@ -19,7 +19,7 @@ reaches the registers and tables over AHB-Lite. Each release is named by its com
      - 2def496 (layouts of 8288676, the same stage inputs)
      - 044, from a clean checkout, with the sign-offs run by level
      - revisions A and B, four-channel derivative
-     - SIGNOFF PASS for revision A and the derivative, revision B running (section Release 1.4)
+     - SIGNOFF PASS for all three (section Release 1.4)
    * - 1.3
      - 6d93255
      - 043, one ``make signoff`` from a clean checkout
@@ -54,28 +54,28 @@ the same ``APPLY`` write as ``COMMIT`` was dropped by release 1.3, and it now st
 chirp start, as the interface document's section Shadow registers and apply gives. A host that commits a
 set and arms the next one in one write (0x3) therefore gets the second apply at the next ``smp_sync``
 without a second write. Every level was laid out again from the RTL with release 1.3's flow, and revision B
-is again the ECO on revision A's routed database. Revision A and the derivative are signed off; revision B's
-sign-off and revision A's and B's project checks were still running when this was written.
+is again the ECO on revision A's routed database. **All three levels are signed off**, every project check
+passes and ``signoff/pending`` is empty.
 
 =============== ==================================================================================
 Level           Run 044 sign-off
 =============== ==================================================================================
 rengo_ire       SIGNOFF PASS, 29 passed
-rengo_ire_revb  sign-off running
+rengo_ire_revb  SIGNOFF PASS, 30 passed
 rengo_ire_ch4   SIGNOFF PASS, 29 passed
 =============== ==================================================================================
 
 =================================== ============================ ============================ ============================
 Figure (sign-off, run 044)          Revision A                   Revision B                   Derivative
 =================================== ============================ ============================ ============================
-func setup, slow / typ / fast (ns)  +0.059 / +2.674 / +3.171     running                       +0.094 / +2.753 / +3.196
-Hold, slow / typ / fast (ns)        +0.393 / +0.212 / +0.101     running                       +0.384 / +0.221 / +0.104
-clk_smp insertion / skew (ns)       check running                 same tree                    2.305 / 0.538
-hclk insertion / skew (ns)          check running                 same tree                    0.490 / 0.009
-Clock-pin slew, typical             60.2 ps                      running                       68.4 ps
-Electrical, antennas, DRC, LVS      0 over; 0; pass; pass        running                       0 over; 0; pass; pass
-IR drop (worst rail)                0.229%                       running                       0.149%
-Power, bench workload               69.7 mW                      running                       78.1 mW
+func setup, slow / typ / fast (ns)  +0.059 / +2.674 / +3.171     +0.059 / +2.368 / +2.762     +0.094 / +2.753 / +3.196
+Hold, slow / typ / fast (ns)        +0.393 / +0.212 / +0.101     +0.402 / +0.218 / +0.101     +0.384 / +0.221 / +0.104
+clk_smp insertion / skew (ns)       2.019 / 0.444                same tree                    2.305 / 0.538
+hclk insertion / skew (ns)          0.479 / 0.015                same tree                    0.490 / 0.009
+Clock-pin slew, typical             60.2 ps                      60.2 ps                      68.4 ps
+Electrical, antennas, DRC, LVS      0 over; 0; pass; pass        0 over; 0; pass; pass        0 over; 0; pass; pass
+IR drop (worst rail)                0.229%                       0.229%                       0.149%
+Power, bench workload               69.7 mW                      69.7 mW                      78.1 mW
 =================================== ============================ ============================ ============================
 
 Shift-mode setup is over +4.5 ns at every level and corner. The run record (run 044) gives the rest: how

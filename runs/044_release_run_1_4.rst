@@ -29,16 +29,23 @@ each minute, reached 40 GB of 47.
 Level           Verdict
 =============== ================================================================================
 rengo_ire       SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-rengo_ire_revb  sign-off running at this writing
+rengo_ire_revb  SIGNOFF PASS: 30 passed, frozen and the 4% goal among them; not applicable: rebuilt,
+                levels, faults, record
 rengo_ire_ch4   SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 =============== ================================================================================
 
 ``record`` is not applicable in a run with ``--record``: each sign-off wrote its figures to
-``runs/signoff.csv``. The derivative's project checks (check-clock-tree, check-scan, check-reset, check-floorplan, check-cases) pass; revision A's and revision B's run after revision B's sign-off, which was still running at this writing.
+``runs/signoff.csv``. Every project check passes at every level
+(``build/rengo_ire/signoff/summary.txt`` and ``build/rengo_ire_ch4/signoff/summary.txt``: 18 of 18), and
+``signoff/pending`` is empty. Revision B's check-revb-latency reads its largest clock change as 2.6 ps at
+slow, 1.7 ps at typical and 1.1 ps at fast, at ``u_combiner.dac_iq[11]``, against 5 ps (run 043: 0.9 ps).
+Revision A's ``make check-clock-tree``: clk_smp 2.019 ns of insertion and 0.444 ns of skew, hclk 0.479 ns
+and 0.015 ns.
 
 Wall time: revision A to GDS in 181 minutes, revision B and the views by 210; the derivative to GDS in 218
-minutes and to its views in 219; revision A's sign-off took 70 minutes, revision B's was still running at this writing, and the
-derivative's with its checks 83 minutes (5,007 s).
+minutes and to its views in 219. Revision A's sign-off took 68 minutes, revision B's 65 and the project
+checks of both 15 (8,862 s from 23:21), and the derivative's sign-off with its checks 83 minutes (5,007 s
+from 23:30). The last check ended 5 h 59 min after the start.
 
 Revision A and revision B
 -------------------------
@@ -48,28 +55,30 @@ Sign-off figures (slack in ns; TNS is 0 wherever WNS is positive, which is every
 =================== =========================== ===========================
 Mode, check         Revision A slow/typ/fast    Revision B slow/typ/fast
 =================== =========================== ===========================
-func setup          +0.059 / +2.674 / +3.171    running
-func hold           +0.393 / +0.212 / +0.101    running
+func setup          +0.059 / +2.674 / +3.171    +0.059 / +2.368 / +2.762
+func hold           +0.393 / +0.212 / +0.101    +0.402 / +0.218 / +0.101
 shift setup         +4.584 / +5.591 / +6.065    same as A
 =================== =========================== ===========================
 
 ================================== ==================================== ====================================
 Figure                             Revision A                           Revision B
 ================================== ==================================== ====================================
-Verdict                            SIGNOFF PASS, 29 passed              running
-Electrical                         0 pins over; worst slew 0.510 ns     running
+Verdict                            SIGNOFF PASS, 29 passed              SIGNOFF PASS, 30 passed
+Electrical                         0 pins over; worst slew 0.510 ns     the same worst pins
                                    (0.595), worst load 299.5 fF (300),
                                    worst fanout 6 (8)
-clk_smp insertion / skew           check running                            same tree
-hclk insertion / skew              check running                               same tree
-Clock-pin slew, typical            60.2 ps worst, 0 of 6,107 over       running
-Antennas                           0 nets                               running
-DRC                                pass, 0 violations (4,083 s)         running
-LVS                                pass (1,071 s)                       running
-IR drop                            0.229% VDD (2.48 mV), 0.108% VSS     running
-Power, bench workload              69.7 mW                              running
-Wire length                        3.60 m, 480,138 vias                 running
-Frozen, ECO size                   ..                                   running
+clk_smp insertion / skew           2.019 / 0.444 ns                     same tree
+hclk insertion / skew              0.479 / 0.015 ns                     same tree
+Clock-pin slew, typical            60.2 ps worst, 0 of 6,107 over       60.2 ps
+Antennas                           0 nets                               0 nets
+DRC                                pass, 0 violations (4,083 s)         pass, 0 violations (3,861 s)
+LVS                                pass (1,071 s)                       pass (1,362 s)
+IR drop                            0.229% VDD (2.48 mV), 0.108% VSS     the same
+Power, bench workload              69.7 mW                              69.7 mW
+Wire length                        3.60 m, 480,138 vias                 3.62 m, 480,315 vias
+Frozen, ECO size                   ..                                   pass, 0 changes to clock tree,
+                                                                        placement, pins, outline and logic;
+                                                                        33 cells added, 0.046%
 ================================== ==================================== ====================================
 
 The post-route stage of revision A: its first check after the reroute found no driver over a limit and no

@@ -40,17 +40,17 @@ rengo_ire_revb,bench_loop_latency_cycles,24
 rengo_ire_revb,bench_samples_per_cycle,1
 rengo_ire_revb,bench_sustained_end_ns,133826
 rengo_ire_revb,bench_sustained_start_ns,61000
-rengo_ire_revb,cell_area_um2,1.08966e+06
+rengo_ire_revb,cell_area_um2,1.08941e+06
 rengo_ire_revb,core_area_um2,2.99178e+06
 rengo_ire_revb,die_area_um2,3.12503e+06
-rengo_ire_revb,eco_changed_fraction,0.000463099
+rengo_ire_revb,eco_changed_fraction,0.000463262
 rengo_ire_revb,excepted_endpoints,344
 rengo_ire_revb,exceptions,13
-rengo_ire_revb,hold_slack_ns,0.10126
+rengo_ire_revb,hold_slack_ns,0.100702
 rengo_ire_revb,max_delays_ns,7.143
 rengo_ire_revb,period_ns,7.143
-rengo_ire_revb,power_mw,69.4665
-rengo_ire_revb,setup_slack_ns,0.094324
-rengo_ire_revb,synth_cells,64958
+rengo_ire_revb,power_mw,69.75
+rengo_ire_revb,setup_slack_ns,0.059044
+rengo_ire_revb,synth_cells,64963
 rengo_ire_revb,timed_endpoints,31521
-rengo_ire_revb,wire_length_um,3.55596e+06
+rengo_ire_revb,wire_length_um,3.61783e+06

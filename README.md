@@ -15,15 +15,15 @@ registers and tables over AHB-Lite. The specification is in `doc/` (start with
 
 ## Status
 
-**Release 1.4 (commit 2def496, run 044) is in its release run.** Revision A (`rengo_ire`) and the
-four-channel derivative (`rengo_ire_ch4`) are signed off, each `SIGNOFF PASS` with 29 passed, and the
-derivative's project checks pass. Revision B's (`rengo_ire_revb`) sign-off and revision A's and B's project
-checks were still running at this commit, so revision B is not yet signed off on the new layout; release
-1.3 (commit 6d93255, run 043) is the latest release with all three levels signed off. The layouts come from
-commit 8288676, whose stage inputs 2def496 leaves unchanged (it adds the bench test, the model fix and the
-document corrections). Run 044 began as one `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an
-empty build folder; because this machine builds about 1.6 times slower than run 043's, the sign-offs were run
-as each level's `make level-signoff`, two levels side by side (run record 044). `signoff/pending` is empty.
+**Release 1.4 (commit 2def496, run 044) is the latest release, and all three levels are signed off**:
+revision A (`rengo_ire`), revision B (`rengo_ire_revb`) and the four-channel derivative (`rengo_ire_ch4`), each
+`SIGNOFF PASS`. Its layouts come from commit 8288676, whose stage inputs 2def496 leaves unchanged (it adds the
+bench test, the model fix and the document corrections). Run 044 began as one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder; because this machine builds about 1.6
+times slower than run 043's, the three sign-offs were run as each level's `make level-signoff`, two levels
+side by side, instead of one after the other (run record 044). Every project check passes (18 of 18), and
+`signoff/pending` is empty. The commits after 2def496 change no stage input: they add the run record, the
+recorded figures in `runs/signoff.csv`, the pictures and the documents' figures.
 
 Release 1.4 changes the RTL in one place: an `ARM` written in the same `APPLY` write as `COMMIT` now stays
 pending for the next chirp start, as the interface document's section Shadow registers and apply gives
@@ -34,7 +34,7 @@ pending for the next chirp start, as the interface document's section Shadow reg
 
 | Release | Commit | Run | Levels | Verdict |
 |---|---|---|---|---|
-| 1.4 (in its release run) | 2def496 (layouts from 8288676, the same stage inputs) | 044, from a clean checkout, the sign-offs by level | revisions A and B, four-channel derivative | SIGNOFF PASS for A and the derivative; revision B's sign-off running |
+| 1.4 | 2def496 (layouts from 8288676, the same stage inputs) | 044, from a clean checkout, the sign-offs by level | revisions A and B, four-channel derivative | SIGNOFF PASS for all three |
 | 1.3 | 6d93255 | 043, one `make signoff` from a clean checkout | revisions A and B, four-channel derivative | SIGNOFF PASS for all three |
 | 1.3 candidate (not declared) | aff609d, moved to 6bc574f before the sign-offs (no stage input changed) | 037 | revisions A and B, four-channel derivative | SIGNOFF FAIL for all three |
 | 1.2 | 94de2b5 | 029 | revisions A and B | SIGNOFF PASS for both |
@@ -50,19 +50,19 @@ another source. Setup and hold totals (TNS) are 0 in every mode at every corner.
 
 | Target (specification) | Limit | Revision A | Revision B | Derivative |
 |---|---|---|---|---|
-| Sign-off verdict | PASS | SIGNOFF PASS, 29 passed | sign-off running | SIGNOFF PASS, 29 passed |
-| clk_smp setup, func, slow / typical / fast | WNS >= 0 | +0.059 / +2.674 / +3.171 ns | running ns | +0.094 / +2.753 / +3.196 ns |
+| Sign-off verdict | PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed |
+| clk_smp setup, func, slow / typical / fast | WNS >= 0 | +0.059 / +2.674 / +3.171 ns | +0.059 / +2.368 / +2.762 ns | +0.094 / +2.753 / +3.196 ns |
 | Setup, shift, slow / typical / fast | WNS >= 0 | +4.584 / +5.591 / +6.065 ns | same as A | +4.562 / +5.482 / +5.990 ns |
-| Hold, func, slow / typical / fast | >= 0 | +0.393 / +0.212 / +0.101 ns | running ns | +0.384 / +0.221 / +0.104 ns |
+| Hold, func, slow / typical / fast | >= 0 | +0.393 / +0.212 / +0.101 ns | +0.402 / +0.218 / +0.101 ns | +0.384 / +0.221 / +0.104 ns |
 | Hold, shift, slow / typical / fast | >= 0 | +0.393 / +0.212 / +0.101 ns | same as A | +0.384 / +0.221 / +0.104 ns |
-| Clock insertion delay, clk_smp (aim 2.85 ns; `make check-clock-tree`) | <= 3.0 ns | check running ns | same tree as A | 2.305 ns |
-| Clock skew, clk_smp (aim 0.55 ns) | <= 0.6 ns | check running ns | same tree as A | 0.538 ns |
-| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | check running | same tree as A | 0.490 ns, 0.009 ns |
-| Clock-pin slew, typical | <= 150 ps | 60.2 ps | running | 68.4 ps |
-| Revision B's clock change against A (check-revb-latency) | <= 5 ps | | running | |
-| Static IR drop | <= 1.5% block share of 3% | 0.229% | running | 0.149% |
-| DRC violations | 0 | 0 | running | 0 |
-| Power, bench workload | reported | 69.7 mW | running | 78.1 mW |
+| Clock insertion delay, clk_smp (aim 2.85 ns; `make check-clock-tree`) | <= 3.0 ns | 2.019 ns | same tree as A | 2.305 ns |
+| Clock skew, clk_smp (aim 0.55 ns) | <= 0.6 ns | 0.444 ns | same tree as A | 0.538 ns |
+| Clock insertion and skew, hclk | <= 3.0, <= 0.6 ns | 0.479 / 0.015 ns | same tree as A | 0.490 ns, 0.009 ns |
+| Clock-pin slew, typical | <= 150 ps | 60.2 ps | 60.2 ps | 68.4 ps |
+| Revision B's clock change against A (check-revb-latency) | <= 5 ps | | 2.6 ps at slow | |
+| Static IR drop | <= 1.5% block share of 3% | 0.229% | the same | 0.149% |
+| DRC violations | 0 | 0 | pass, 0 violations (3,861 s) | 0 |
+| Power, bench workload | reported | 69.7 mW | 69.7 mW | 78.1 mW |
 | Loop latency | <= 26 cycles | 24 cycles | 24 cycles | 24 cycles |
 | Throughput | 1 sample per cycle | 1.0000 | 1.0000 | 1.0000 |
 | Coverage, lines / branches | >= 90% | 99.82 / 99.48% | as A | 99.82 / 99.48% |
@@ -70,12 +70,14 @@ another source. Setup and hold totals (TNS) are 0 in every mode at every corner.
 | Logic cells | ceiling 64,000 | 54569 | 54569 | 61691 |
 | Die area | goal of each level | 3125031.8 um2 | 3125031.8 um2 | 3562656.0 um2 |
 | Utilization as placed | reported | 56.9% | 56.9% | 56.9% |
-| Wire length | reported | 3604936 um | running | 3887403 um |
-| Electrical (slew, capacitance, fanout) | none over | 0 over; worst 0.510 ns (0.595), 299.5 fF (300) | running | 0 over; worst 0.580 ns (0.595), 294.8 fF (300) |
-| Antennas, LVS, routing, grid | clean | pass | running | pass |
-| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | running | |
+| Wire length | reported | 3604936 um | 3.62 m, 480,315 vias | 3887403 um |
+| Electrical (slew, capacitance, fanout) | none over | 0 over; worst 0.510 ns (0.595), 299.5 fF (300) | the same worst pins | 0 over; worst 0.580 ns (0.595), 294.8 fF (300) |
+| Antennas, LVS, routing, grid | clean | pass | pass | pass |
+| Frozen items, ECO size | clock tree, placement, pins, outline, logic; <= 4% | | pass, 0 changes to clock tree,
+                                                                        placement, pins, outline and logic;
+                                                                        33 cells added, 0.046% | |
 | Scan chains (project check) | 8, balanced | 859 to 860 flops in chains 0 to 6, 90 in chain 7, each shifted in order | | 974 to 975 in chains 0 to 6, 90 in chain 7, each shifted in order |
-| Read register to its SRAM pin, x + y (`make check-floorplan`) | at most 40 um | check running | | median 12.0 to 15.8 um, worst 15.8 um |
+| Read register to its SRAM pin, x + y (`make check-floorplan`) | at most 40 um | median 12.0 to 15.8 um, worst 15.8 um | | median 12.0 to 15.8 um, worst 15.8 um |
 | Build | | revision A to GDS in 181 min at 8 threads, beside the derivative | | 218 min at 7 threads |
 
 ### What the RTL check proves
@@ -89,7 +91,7 @@ revision A's check is not a full proof in this release (release 1.3, run 043: 6,
 
 ### Closed and open
 
-Closed at revision A and the derivative in run 044 (revision B: release 1.3, run 043): function (bench with the `ARM` and `COMMIT` test, gate-level simulation,
+Closed at every level of run 044: function (bench with the `ARM` and `COMMIT` test, gate-level simulation,
 coverage, mutants, equivalence and the RTL check), crossings, placement, routing, DRC and LVS with the
 decoupling fill, the power grid and IR drop, antennas, constraints and exceptions, setup and hold in both
 modes at every corner, slew, capacitance and fanout limits, the clock insertion and skew targets, clock-pin
@@ -98,7 +100,7 @@ against revision A, the derivative's die-area goal, the floorplan, scan and rese
 order, antenna figures and supply pins checked against each database). CI (`.ci/run` in a fresh clone with an empty HOME): at commit 2def496, with the system's Python on the path, 6
 passed in 18 min 39 s (beside revision B's sign-off).
 
-Open: revision B's sign-off and revision A's and B's project checks of run 044 (running at this commit). Nothing is in `signoff/pending`, and no target is missed in what has finished. What is not shown:
+Open: nothing in `signoff/pending`, and no target missed. What is not shown:
 
 - Revision A's RTL check is a full proof except for one register next state (above).
 - The post-route check rounds' hold repair (run 041) did not act in runs 043 and 044, since no check found a
@@ -112,7 +114,8 @@ Open: revision B's sign-off and revision A's and B's project checks of run 044 (
 - Margins: setup +0.059 ns at the slow corner in revision A (the lag product's sums) and +0.094 ns in the
   derivative (the register file's word decode from the reset synchronizer); hold +0.101 ns at the fast
   corner in revision A and +0.104 ns in the derivative; the worst load 299.5 fF of 300 in revision A
-  (`u_regs.res_start_freq_q[8]/Q`) and the worst slew 0.580 ns of 0.595 ns in the derivative. The
+  (`u_regs.res_start_freq_q[8]/Q`) and the worst slew 0.580 ns of 0.595 ns in the derivative; revision B's
+  clock change against revision A 2.6 ps of 5 ps (run 043: 0.9 ps). The
   derivative's global route ended at +0.268 ns, under its 0.3 ns repair margin (run 036: the tracking loop's
   registers lie at the west opening while their multipliers lie about 700 um east).
 - The post-route stage's reroute moves the wires of some clock nets beside the nets that it routes again
