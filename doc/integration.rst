@@ -236,10 +236,11 @@ an AHB input. Both clocks must run during either reset.
    * - ``rst_smp_n``
      - 24 ``clk_smp`` cycles and 12 ``hclk`` cycles, whichever is longer (171 ns)
    * - ``hresetn``
-     - 8 ``hclk`` cycles (80 ns), with ``clk_smp`` running
+     - 8 ``hclk`` cycles and 5 ``clk_smp`` plus 4 ``hclk`` cycles, whichever is longer (80 ns), with
+       ``clk_smp`` running
 
 At power-up, start both clocks, hold ``rst_smp_n`` low for at least 171 ns and ``hresetn`` for at least 80
-ns, and release them in either order. The hclk side answers transfers with ERROR until it has seen the
+ns (at 140 and 100 MHz), and release them in either order. The hclk side answers transfers with ERROR until it has seen the
 release of ``rst_smp_n``, at most 3 ``clk_smp`` cycles plus 3 ``hclk`` cycles after ``rst_smp_n`` rises.
 ``make check-reset`` simulates both resets applied from power-up, ``rst_smp_n`` for 16 ``clk_smp`` cycles,
 which is shorter than its minimum, and ``hresetn`` for 8 ``hclk`` cycles

@@ -329,8 +329,11 @@ Capture buffer
 Writing 1 to ``CAP_ARM`` arms a capture, and ``CAP_ARM`` reads as ``CAP_BUSY``. It starts at the first
 taken ``smp_sync`` sample after the edge of the write and writes the
 next 1,024 taken samples, that one first, to words 0 to 1023. ``CAP_BUSY`` is high from the arm to the
-last write; ``CAP_DONE`` is then set. ``CAP_ARM`` written while ``CAP_BUSY`` is high is ignored. The
-buffer holds its contents until the next capture overwrites them; it is not reset.
+last write; ``CAP_DONE`` is then set, one cycle after ``CAP_BUSY`` falls (specification, section Fixed
+latencies). Wait for ``CAP_DONE``, not for ``CAP_BUSY`` low. ``CAP_ARM`` written while ``CAP_BUSY`` is
+high is ignored. Arming leaves ``CAP_DONE`` set; only a write of 1 to it, or ``rst_smp_n``, clears it. A
+capture runs whatever ``CTRL`` holds. The buffer holds its contents until the next capture overwrites
+them; it is not reset.
 
 Resets
 ------
@@ -339,16 +342,18 @@ Each domain has its own reset. The reset of one domain alone leaves the other ru
 
 ``rst_smp_n`` low returns every ``clk_smp`` register to its reset value: control, shadow and active
 settings, snapshot, status, the NCO, the tracking loop, the echo channels and the capture state. The
-table, capture and delay-line memories keep their contents. A host transfer in flight is answered
-OKAY if it was performed before the reset, and ERROR with no effect otherwise; a register written just
-before the reset then returns to its reset value like every other. Transfers get ERROR until the ``hclk`` side has seen the release. The release
+table, capture and delay-line memories keep their contents. A capture cut by the reset keeps every
+sample taken before the edge that asserts the internal reset, 2 to 3 edges after ``rst_smp_n`` falls.
+``dac_iq`` and ``dac_valid`` are 0 from the edge after that one until the internal reset is released. A
+host transfer in flight is answered OKAY if it was performed before the reset, and ERROR with no effect
+otherwise; a register written just before the reset then returns to its reset value like every other. Transfers get ERROR until the ``hclk`` side has seen the release. The release
 is seen at most 3 ``clk_smp`` cycles plus 3 ``hclk`` cycles after ``rst_smp_n`` rises.
 
 ``hresetn`` low resets the AHB slave and the ``hclk`` side of the bridge. ``hreadyout`` is high and
-``hresp`` low while it is low. A transfer in flight when it falls is either performed once or not at
-all. The ``clk_smp`` domain keeps all settings and keeps running. A transfer may start in the first
-``hclk`` cycle after release; its data phase is held with ``hreadyout`` low until the ``clk_smp`` side
-has seen the release, and it is then performed.
+``hresp`` low while it is low. A transfer in flight when it falls is either performed once, before any
+later transfer, or not at all. The ``clk_smp`` domain keeps all settings and keeps running. A transfer
+may start in the first ``hclk`` cycle after release; its data phase is held with ``hreadyout`` low until
+the ``clk_smp`` side has seen the release, and it is then performed.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -358,7 +363,8 @@ has seen the release, and it is then performed.
    * - ``rst_smp_n``
      - 24 ``clk_smp`` cycles and 12 ``hclk`` cycles, whichever is longer
    * - ``hresetn``
-     - 8 ``hclk`` cycles, with ``clk_smp`` running
+     - 8 ``hclk`` cycles and 5 ``clk_smp`` plus 4 ``hclk`` cycles, whichever is longer, with ``clk_smp``
+       running
 
-Both clocks must run during either reset. The lengths are derived in the specification, section Reset
-and handshake timing.
+Both clocks must run during either reset. ``hclk`` may stop while no transfer is in flight. The lengths
+are derived in the specification, section Reset and handshake timing.

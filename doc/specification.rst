@@ -112,7 +112,8 @@ pending restart, and so does a ``smp_sync`` taken at edge t + 8 + d or t + 9 + d
 delay is ``START_DELAY`` for the first ``smp_sync`` after an apply or after ``SYN_EN`` rises (an apply
 at edge t + 1 counts as before a ``smp_sync`` taken at edge t), and after each use it changes to
 ``min(max(d + DRIFT, 0), 65535)``. The chip count and chip index wrap when they reach or pass their
-lengths, so a length lowered in mid-chirp wraps at once. ``PMCW`` is taken after edge c for
+lengths. A lowered ``CHIP_LENGTH`` wraps the chip count at the next edge, and a lowered ``CODE_LENGTH``
+wraps the chip index at its next advance. ``PMCW`` is taken after edge c for
 ``a[c]``. The loop products formed after edge t + 10 use ``LOOP_GAIN`` as it stands after edge t + 8.
 
 Aggressor sample
@@ -163,8 +164,9 @@ by its Doppler phasor and scales it by its gain. Its term for output index c is:
 The Doppler phase runs per output index. For an apply at edge r, ``dph_k[c] = dph_k[c - 1] + step`` with
 the old ``CH_DOPPLER`` for c up to ``r + K_DOP`` and the new one after. A channel restarts when it is
 enabled by an apply, or when an apply changes its delay; ``dph_k[r + K_DOP]`` is then 0. After a restart
-at apply edge r, ``echo_k[c]`` is 0 for c below ``r + D + K_FILL``, so no stale or unwritten delay-line
-word reaches the output. A disabled channel adds 0 and keeps ``dph_k`` at 0.
+at apply edge r, ``echo_k[c]`` is 0 for ``r - 7 <= c < r + D + K_FILL``, and lower indices use the old
+enable and delay, so no stale or unwritten delay-line word reaches the output. A disabled channel adds 0
+and keeps ``dph_k`` at 0.
 
 Delays 1 and 2 come from bypass registers and 3 to 256 from the two-port SRAM. Its write port writes
 ``a[c]`` at the edge that delivers it on the aggressor bus, and its read port reads the address
@@ -215,6 +217,17 @@ Fixed latencies
    * - ``K_DOP``
      - 1
      - a restart sets ``dph_k[r + 1]`` to 0, and a new step applies from index r + 2
+   * - ``FIT_BUSY``
+     - 9 to 151
+     - high after edges t + 9 to t + 151 for a fitted chirp end taken at edge t
+   * - ``FIT_DROPPED``
+     - 10
+     - set after edge t + 10 for a chirp end taken at edge t that is not fitted because the previous fit is
+       still running
+   * - ``CAP_BUSY``, ``CAP_DONE``
+     - 1, 2
+     - for a capture whose last sample is taken at edge L, ``CAP_BUSY`` falls after edge L + 1 and
+       ``CAP_DONE`` is set after edge L + 2, so ``STATUS`` shows neither bit for one cycle
 
 Reset and handshake timing
 --------------------------
@@ -239,9 +252,16 @@ the next one are answered before the release and a transfer can start in the fir
 it.
 
 ``hresetn`` is registered in ``hclk`` and passes a two-flop synchronizer into ``clk_smp``, which returns
-its view through another synchronizer. After release the ``hclk`` side holds the first transfer until
-that returned view shows the release, so that ``clk_smp`` never sees a new request while it still sees
-the ``hclk`` reset.
+its view through another synchronizer. After release the ``hclk`` side holds the first transfer until that
+returned view shows the release, so that ``clk_smp`` never sees a new request while it still sees the
+``hclk`` reset. This holds only if the returned view shows the reset by the edge that takes the release.
+Otherwise the first transfer after the release is sent at the next edge, before the acknowledge of a
+request cut by the reset has returned; it then completes at once with the cut request's data or ERROR, and
+is not performed. From the first ``hclk`` edge that samples ``hresetn`` low, the synchronizer into
+``clk_smp`` takes up to 4 ``clk_smp`` edges (a crossing delay of up to one cycle and a late first stage),
+the one-cycle delay 1 more and the synchronizer back up to 4 ``hclk`` edges: 5 ``clk_smp`` plus 4 ``hclk``
+cycles, 75.7 ns at 140 and 100 MHz. The minimum ``hresetn`` length in the interface document is the longer
+of this and 8 ``hclk`` cycles, so 8 ``hclk`` cycles (80 ns) at those clocks.
 
 Size
 ----

@@ -23,7 +23,8 @@ SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder; because this
 times slower than run 043's, the three sign-offs were run as each level's `make level-signoff`, two levels
 side by side, instead of one after the other (run record 044). Every project check passes (18 of 18), and
 `signoff/pending` is empty. The commits after 2def496 change no stage input: they add the run record, the
-recorded figures in `runs/signoff.csv`, the pictures and the documents' figures.
+recorded figures in `runs/signoff.csv`, the pictures and the documents' figures, and correct the documents
+(status edges, capture and reset behaviour, and the `hresetn` minimum in both clocks).
 
 Release 1.4 changes the RTL in one place: an `ARM` written in the same `APPLY` write as `COMMIT` now stays
 pending for the next chirp start, as the interface document's section Shadow registers and apply gives
@@ -134,6 +135,9 @@ Open: nothing in `signoff/pending`, and no target missed. What is not shown:
   the extraction's. The table was not changed.
 - The estimator band holds its logic during global placement only; the floorplan check reads the held
   registers after global placement (design review row 24).
+- The `hresetn` minimum in both clocks (interface document, section Resets) is derived in the specification,
+  section Reset and handshake timing; the bench runs every reset at 140 and 100 MHz only, where 8 `hclk`
+  cycles are the longer term.
 - The flow's own clock figures come from its extraction and read later than `make check-clock-tree` on
   sign-off's parasitics (run 043, revision A: 2.172 ns against 2.068 ns).
 
