@@ -98,8 +98,9 @@ decoupling fill, the power grid and IR drop, antennas, constraints and exception
 modes at every corner, slew, capacitance and fanout limits, the clock insertion and skew targets, clock-pin
 slew, the port budgets of both revisions, revision B's frozen items, its 4% goal and its clock latency
 against revision A, the derivative's die-area goal, the floorplan, scan and reset checks, and the views (pin
-order, antenna figures and supply pins checked against each database). CI (`.ci/run` in a fresh clone with an empty HOME): at commit 2def496, with the system's Python on the path, 6
-passed in 18 min 39 s (beside revision B's sign-off).
+order, antenna figures and supply pins checked against each database). CI (`.ci/run` in a fresh clone with
+an empty HOME, the system's Python on the path): 6 passed in 20 min 24 s at commit b7ee086 (documents
+only after the release), and 6 passed in 18 min 39 s at commit 2def496 (beside revision B's sign-off).
 
 Open: nothing in `signoff/pending`, and no target missed. What is not shown:
 
