@@ -375,9 +375,13 @@ check-cases:
 	  --liberty $(BUILD)/cases/liberty_pin_without_ground.lib > $(LOGS)/case_supply_pins.log 2>&1; test $$? -eq 1
 	grep "FAIL liberty .*: pin smp_sync has no related_ground_pin" $(LOGS)/case_supply_pins.log
 
-# The bench on its bad input: without the returned view of hresetn the first read after release fails
+# The bench on its bad inputs: without the returned view of hresetn the first read after release fails,
 BENCH_CASE := +test=reset_ahb_release +seed=6 +sync_delay
 BENCH_CASE_LOG := $(BUILD)/cases/bench/test=reset_ahb_release,seed=6,sync_delay.log
+# and without the line-fit sequencer's reset, a fit cut by rst_smp_n shows after the release
+FIT_CASE := +test=fit_reset +seed=2
+FIT_CASE_DIR := $(BUILD)/cases/fit_reset
+FIT_CASE_LOG := $(FIT_CASE_DIR)/bench/test=fit_reset,seed=2.log
 
 bench-cases: | $(LOGS)
 	@echo "bench-cases: the first read after hresetn without the returned view must fail"
@@ -385,6 +389,17 @@ bench-cases: | $(LOGS)
 	  > $(LOGS)/case_returned_view.log 2>&1; test $$? -eq 1
 	grep "FAIL" $(LOGS)/case_returned_view.log
 	grep -m 3 "MISMATCH .* in the first cycle after hresetn got ERROR" $(BENCH_CASE_LOG)
+	@echo "bench-cases: a line fit that keeps its state through rst_smp_n must fail"
+	mkdir -p $(FIT_CASE_DIR)
+	sed -f tests/cases/fit_state_not_reset.sed rtl/ire_fit_engine.sv > $(FIT_CASE_DIR)/ire_fit_engine.sv
+	! cmp -s rtl/ire_fit_engine.sv $(FIT_CASE_DIR)/ire_fit_engine.sv
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] if f == "rtl/ire_fit_engine.sv" else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' design.json $(FIT_CASE_DIR)/ire_fit_engine.sv $(FIT_CASE_DIR)/design.json
+	DESIGN=$(FIT_CASE_DIR)/design.json BUILD=$(FIT_CASE_DIR)/bench bash tests/run_bench.sh "$(FIT_CASE)" \
+	  > $(LOGS)/case_fit_reset.log 2>&1; test $$? -eq 1
+	grep "FAIL" $(LOGS)/case_fit_reset.log
+	grep -m 3 "MISMATCH .* read 0x0[18]" $(FIT_CASE_LOG)
 
 # Revision B's sign-off, and the checks of its frozen clock tree, port flops and pins
 REVB_SIGNOFF_OUT ?= build/signoff/$(LEVEL)_revb

@@ -1512,6 +1512,8 @@ module rengo_ire_tb;
     end
     background = 0;
     read_back_all();
+
+    run_fit_reset();
   endtask
 
   task automatic run_reset_ahb();
@@ -1719,6 +1721,99 @@ module rengo_ire_tb;
     read_expect(ADDR_START_DELAY, second_delay, 32'hFFFF_FFFF);
     write_okay(ADDR_CTRL, 32'h0);
     $display("%s: ARM and COMMIT in one write done, %0d mismatches", test, errors);
+  endtask
+
+  // ------------------------------------------------------------------
+  // rst_smp_n during a line fit
+
+  localparam int FIT_CHIRP = 200;
+
+  // one chirp of valid random samples: the starting smp_sync, FIT_CHIRP - 1 samples, the ending smp_sync,
+  // then smp_valid low; returns the edge that takes the ending smp_sync
+  task automatic drive_fit_chirp(output longint end_edge);
+    for (int k = 0; k <= FIT_CHIRP; k++) begin
+      @(negedge clk_smp);
+      smp_valid <= 1'b1;
+      smp_sync <= (k == 0) || (k == FIT_CHIRP);
+      smp_iq <= 24'($urandom);
+      if (k == FIT_CHIRP)
+        end_edge = smp_edges + 1;
+    end
+    @(negedge clk_smp);
+    smp_valid <= 1'b0;
+    smp_sync <= 1'b0;
+    smp_iq <= 24'h0;
+  endtask
+
+  task automatic wait_smp_edge(input longint count);
+    while (smp_edges < count)
+      @(negedge clk_smp);
+  endtask
+
+  // A chirp of FIT_CHIRP samples fits FIT_CHIRP - 1 products. Without a reset its result lands; with
+  // rst_smp_n asserted while the fit runs, STATUS reads 0 from the first transfer after the release, and the
+  // cut fit never reaches the snapshot (specification, Fixed latencies; interface, Resets).
+  task automatic run_fit_reset();
+    longint end_edge;
+    realtime assert_at;
+    realtime released;
+    int offsets[3] = '{20, 75, 130};
+
+    // hold the sample input quiet until the chirps
+    background = 0;
+    @(negedge clk_smp);
+    smp_sync <= 1'b0;
+    smp_valid <= 1'b0;
+    smp_iq <= 24'h0;
+
+    // start from the reset state: no freeze, no pending status, EST_EN low
+    assert_at = clear_of_edges($realtime + 2.0 * smp_period);
+    released = clear_of_edges(assert_at + smp_reset_low);
+    drive_smp_reset(assert_at, released);
+    board_smp_reset();
+    #(3.0 * smp_period + 30.0);
+    wait_hclk(1);
+
+    $display("fit_reset: a chirp of %0d samples fitted without a reset", FIT_CHIRP);
+    write_okay(ADDR_CTRL, 32'h1);
+    drive_fit_chirp(end_edge);
+    wait_smp_edge(end_edge + 12);
+    read_expect(ADDR_STATUS, 32'h10, 32'h10);
+    wait_smp_edge(end_edge + 160);
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    read_expect(ADDR_RES_INFO, 32'(FIT_CHIRP - 1), 32'hFFFF_FFFF);
+
+    foreach (offsets[i]) begin
+      int offset = offsets[i] + $urandom_range(5);
+      $display("fit_reset: rst_smp_n falls %0d edges after the chirp end", offset);
+      write_okay(ADDR_CTRL, 32'h1);
+      drive_fit_chirp(end_edge);
+      wait_smp_edge(end_edge + offset);
+      assert_at = clear_of_edges($realtime + real'($urandom_range(999)) / 1000.0 * smp_period);
+      released = clear_of_edges(assert_at + smp_reset_low);
+      drive_smp_reset(assert_at, released);
+      board_smp_reset();
+      #(3.0 * smp_period + 30.0);
+      wait_hclk(1);
+      // the first transfer after the release: FIT_BUSY and every other STATUS bit are at reset
+      read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+      // past the time the cut fit would have taken had it gone on after the release
+      wait_smp_edge(edges_at_release + 200);
+      read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+      read_expect(ADDR_RES_TIME, 32'h0, 32'hFFFF_FFFF);
+      read_expect(ADDR_RES_FREQ, 32'h0, 32'hFFFF_FFFF);
+      read_expect(ADDR_RES_SLOPE, 32'h0, 32'hFFFF_FFFF);
+      read_expect(ADDR_RES_INFO, 32'h0, 32'hFFFF_FFFF);
+    end
+
+    $display("fit_reset: a chirp fitted after the resets");
+    write_okay(ADDR_CTRL, 32'h1);
+    drive_fit_chirp(end_edge);
+    wait_smp_edge(end_edge + 160);
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    read_expect(ADDR_RES_INFO, 32'(FIT_CHIRP - 1), 32'hFFFF_FFFF);
+    write_okay(ADDR_CTRL, 32'h0);
+    $display("fit_reset: done, %0d mismatches", errors);
   endtask
 
   // ------------------------------------------------------------------
@@ -2070,6 +2165,7 @@ module rengo_ire_tb;
       "reset_ahb_release": run_reset_ahb_release();
       "gated_reset": run_gated_reset();
       "commit_arm": run_commit_arm();
+      "fit_reset": run_fit_reset();
       default: play_vectors(test);
     endcase
     finish_run();

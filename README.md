@@ -22,9 +22,18 @@ bench test, the model fix and the document corrections). Run 044 began as one `m
 SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder; because this machine builds about 1.6
 times slower than run 043's, the three sign-offs were run as each level's `make level-signoff`, two levels
 side by side, instead of one after the other (run record 044). Every project check passes (18 of 18), and
-`signoff/pending` is empty. The commits after 2def496 change no stage input: they add the run record, the
-recorded figures in `runs/signoff.csv`, the pictures and the documents' figures, and correct the documents
-(status edges, capture and reset behaviour, and the `hresetn` minimum in both clocks).
+`signoff/pending` is empty. The commits after 2def496 change no RTL and no flow stage input: they add the run
+record, the recorded figures in `runs/signoff.csv`, the pictures and the documents' figures, correct the
+documents (status edges, capture and reset behaviour, and the `hresetn` minimum in both clocks), and add a
+bench test with its bad-input case (below). The full sign-off was not run again after the bench test was added;
+sign-off's lock, design, bench, coverage and mutant checks were, at both levels (section Closed and open).
+
+The bench test added after the release, a line fit cut by `rst_smp_n`, runs at the end of `test=reset_smp`
+(`+test=fit_reset` alone). It fits one chirp without a reset, then asserts `rst_smp_n` 20 to 25, 75 to 80
+and 130 to 135 edges after a chirp end, while the fit runs, and checks that `STATUS` reads 0 in the first
+transfer after the release and that the cut fit never reaches the snapshot (`RES_*` stay 0), then fits
+one more chirp. `make bench-cases` runs it on a copy of the fit engine whose sequencer keeps its state
+through `rst_smp_n` (`tests/cases/fit_state_not_reset.sed`) and requires it to fail.
 
 Release 1.4 changes the RTL in one place: an `ARM` written in the same `APPLY` write as `COMMIT` now stays
 pending for the next chirp start, as the interface document's section Shadow registers and apply gives
@@ -127,7 +136,8 @@ Open: nothing in `signoff/pending`, and no target missed. What is not shown:
   of 20, bar 14). By reading the RTL no output can show it, since the fill mask mutes every word that was not
   written since the channel's restart; this was not proved, and no bench test catches it.
 - Sign-off takes twelve bench runs at most, and both lists are full, so the `ARM` and `COMMIT` test runs at
-  the end of `test=host` rather than as a run of its own (`+test=commit_arm` selects it alone).
+  the end of `test=host` and the line-fit reset test at the end of `test=reset_smp`, rather than as runs of
+  their own (`+test=commit_arm` and `+test=fit_reset` select them alone).
 - When a bench run stops its background traffic, the bench leaves the last random sample on `smp_valid` and
   `smp_sync`, so a sync can stay asserted in every cycle after it. No run depends on it today; the `ARM` and
   `COMMIT` test drives the inputs to 0 itself.
@@ -152,7 +162,7 @@ with pytest, and the IHP SG13G2 kit with its SRAMs at `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants of revision A, and lock, design and bench of the derivative; the model's tests and the check of both vector sets; the bench's bad-input case (`make bench-cases`); revision A's flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on revision A's placed database and on the derivative's synthesized netlist |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants of revision A, and lock, design and bench of the derivative; the model's tests and the check of both vector sets; the bench's two bad-input cases (`make bench-cases`); revision A's flow through global placement with its floorplan, scan and constraint checks; sign-off's early run on revision A's placed database and on the derivative's synthesized netlist |
 | `make place [LEVEL=rengo_ire_ch4]` | Synthesis, floorplan, power grid and placement of one level into `build/LEVEL/` (revision A, `rengo_ire`, unless `LEVEL` names the derivative) |
 | `make revb` | Revision B from revision A's final database into `build/rengo_ire/revb/` (database, DEF, netlist, GDS, SPEF by corner) |
 | `make signoff` | Every level from a clean checkout: revision A (with revision B by ECO) at 8 threads and the derivative at 7, side by side, to GDS and views, then the three `signoff run`s one after the other and each level's own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` (4 h 39 min 8 s in run 043; run 044's builds took 3 h 39 min on a slower machine) |
