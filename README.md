@@ -108,8 +108,13 @@ modes at every corner, slew, capacitance and fanout limits, the clock insertion 
 slew, the port budgets of both revisions, revision B's frozen items, its 4% goal and its clock latency
 against revision A, the derivative's die-area goal, the floorplan, scan and reset checks, and the views (pin
 order, antenna figures and supply pins checked against each database). CI (`.ci/run` in a fresh clone with
-an empty HOME, the system's Python on the path): 6 passed in 20 min 24 s at commit b7ee086 (documents
-only after the release), and 6 passed in 18 min 39 s at commit 2def496 (beside revision B's sign-off).
+an empty HOME, the system's Python on the path): 6 passed in 13 min 5 s at commit 005438b (the line-fit
+reset test and its bad-input case, on a faster machine), 6 passed in 20 min 24 s at commit b7ee086 (documents
+only after the release), and 6 passed in 18 min 39 s at commit 2def496 (beside revision B's sign-off). At
+commit 005438b sign-off's lock, design, bench, coverage and mutant checks (`signoff run --only
+lock,design,bench,coverage,mutants`) pass at both levels, with coverage 99.82 / 99.48% and mutants 100 / 100%
+in revision A and 100 / 95% in the derivative, as in run 044; sign-off's other checks were not run again,
+since no RTL or flow stage input changed.
 
 Open: nothing in `signoff/pending`, and no target missed. What is not shown:
 
